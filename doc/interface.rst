@@ -175,7 +175,8 @@ receiver closes are handled the same way.
 
 An allocation that does not fit (``pil_nrb`` of 0, or ``pil_rb + pil_nrb > 273`` at the first
 pilot) is a protocol error at position 0, and the symbol runs with one RB at
-``min(pil_rb, 272)``.
+``min(pil_rb, 272)``. Its receiver is then open for six cycles, and the rest of the burst is
+dropped and counted.
 
 A symbol with a protocol error is processed on its normal schedule, returns its credit and emits
 all its estimates. ``est_flag`` is set on every estimate of each RB group whose last RB is at most
@@ -192,8 +193,8 @@ block sends no pulse for that first credit. For every symbol it starts, the bloc
 first pilot arrives as the lanes come free. The schedule assumes the neighbor samples
 ``crd_valid`` and presents the first pilot of its next symbol four cycles later
 (``t_first = t_credit + 4``, both counted as the ``core_clk`` edges at which the signals are
-sampled). A later first pilot costs throughput only. An earlier one is accepted, and the symbol
-then waits for the lanes, which adds to its latency.
+sampled). A later first pilot costs throughput only. The first pilot must not come earlier,
+because the running symbol may still read the store that the new symbol overwrites.
 
 While a register write waits for the engine (see Registers), credits are held back. A held credit
 is sent in the cycle the write commits.
@@ -239,7 +240,8 @@ cycles from request to acknowledge.
 Registers
 ---------
 
-Registers are 32 bits. Reads of unlisted addresses return zero, writes to them and to read-only
+Registers are 32 bits, and bits outside the listed fields read as zero. Reads of unlisted
+addresses return zero, writes to them and to read-only
 registers are acknowledged and have no effect.
 
 .. list-table::

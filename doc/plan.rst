@@ -126,7 +126,7 @@ and the three ``fakeram_256x64`` macros hold bits 0 to 63, 64 to 127 and 128 to 
 
 That gives 18 interior and 14 band-edge filters. Edge filters exist because the clamped window no
 longer sits symmetrically around the target. A one-RB allocation (``N = 6``) uses one window for
-every item.
+every pass-2 item and two for pass 1 (centres 2 and 3).
 
 Groups and selection
 --------------------
@@ -162,8 +162,9 @@ sequence is
   ``P1(g+1)``, ``P2(g)`` without its last ``D`` items, the rest of ``P1(g+1)``, the last ``D``
   items of ``P2(g)``; and finally ``P2(G-1)``.
 
-Exactly ``D`` slots thus separate the last pass-1 item of a group from its first pass-2 item, which
-is the time the hardware takes to resolve the winner. A group of at least two RBs has 24 or more
+At least ``D`` slots thus separate the last pass-1 item of a group from its first pass-2 item
+(exactly ``D`` for the first group and the last, ``2 D`` for the others), which covers the time the
+hardware takes to resolve the winner. A group of at least two RBs has 24 or more
 pass-2 items, so the split always exists. The sequence has ``L = 36 R`` slots for ``G >= 2`` and
 ``36 R + D`` for ``G = 1``. The lanes are therefore full on every allocation of four RBs or more. A
 one-RB symbol takes 56 slots, two RBs 92 and three RBs 128.
@@ -180,8 +181,8 @@ The credit of a symbol is sent so that the neighbor's next first pilot lands at
 symbols runs at 36 cycles per RB, which is ``288 / 8``.
 
 The next symbol writes the store that holds the previous symbol, whose pilots the running symbol may
-still read through reach-back. The window logic reads every store word at least 6 cycles before the
-slot of the first item that uses it and keeps it while later items need it. The first write of the
+still read through reach-back. The window logic reads every previous-store word at least 6 cycles before
+the slot of the first item that uses it and keeps it while later items need it. The first write of the
 next symbol comes no earlier than ``S + L - F + 1``, and the last store word a symbol's pass 2 first
 uses belongs to an item no earlier than slot ``L - 7``, read by ``S + L - 13`` at the latest, so the
 writer never overtakes the reader. The reference model checks this rule for every allocation size
