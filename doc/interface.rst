@@ -197,16 +197,15 @@ sampled). A later first pilot costs throughput only. The first pilot must not co
 because the running symbol may still read the store that the new symbol overwrites.
 
 While a register write waits for the engine (see Registers), credits are held back. A held credit
-is sent in the cycle the write commits.
+is sent in the cycle the write commits, or when a ``cfg_rst_n`` discards the write.
 
 Estimate output
 ---------------
 
-Estimates leave one per cycle in ascending RB order and, within an RB, for resource elements 0
-to 11. There is no backpressure. The first estimate of a port-symbol whose first pilot is sampled
-at edge ``t0`` leaves at edge ``t0 + 12 + j + 15``, where ``j`` is its slot in the symbol's item
-sequence, and every later estimate leaves at ``S + j + 15`` for its own slot ``j``, with ``S`` the
-symbol's start edge (plan, section Schedule). A symbol of ``R`` RBs therefore emits ``12 R``
+Estimates leave in ascending RB order and, within an RB, for resource elements 0 to 11. There is
+no backpressure. Every estimate is sampled at edge ``S + j + 15``, where ``j`` is its slot in the
+symbol's item sequence and ``S`` the symbol's start edge (plan, section Schedule). ``S`` is
+``t0 + 12`` for a symbol whose first pilot, sampled at edge ``t0``, finds the lanes free. A symbol of ``R`` RBs therefore emits ``12 R``
 estimates with gaps that depend only on ``R``.
 
 ``est_port``, ``est_sym`` and ``est_rb`` repeat the received tags (``est_rb`` is an absolute RB).
@@ -312,7 +311,9 @@ is sampled. A symbol latches ``ACTIVE`` at its first pilot. A commit happens onl
 in which the receiver samples no pilot.
 
 If the request falls before a held write has been committed (only possible through a
-``cfg_rst_n``), the core discards the write. ``STATUS`` bits 1 and 2 are cleared by writing 1.
+``cfg_rst_n``), the core discards the write. ``STATUS`` bits 1 and 2 are cleared by writing 1. An
+event in the same cycle as the clearing write wins, so the bit stays set. ``STATUS.wait`` is visible
+only to a second master or a debugger, since the port serves one transfer at a time.
 
 Resets
 ------
@@ -338,7 +339,10 @@ Resets
        core sees the request fall, discards a held write that is still waiting, and lowers its
        acknowledge. Pilots and estimates are not affected.
 
-While ``core_rst_n`` is low, ``reg_ack`` cannot rise for a new access. While ``cfg_rst_n`` is low,
+``core_rst_n`` is sampled by the block's flip-flops, so its effect shows from the second edge at
+which it is low. From then on and until it rises, every ``est_`` output and ``crd_valid`` read
+zero. A pilot is accepted from the first edge after ``core_rst_n`` has been sampled high. While
+``core_rst_n`` is low, ``reg_ack`` cannot rise for a new access. While ``cfg_rst_n`` is low,
 ``reg_req`` is ignored. An access may start in the first cycle after either reset ends.
 
 The minimum core reset covers three ``cfg_clk`` periods, which clears a transfer that the core had

@@ -267,7 +267,8 @@ held in a core register without reset while the acknowledge is high. Every cross
 The cfg side of the handshake raises a new request only when the synchronized core acknowledge is
 low, and keeps ``reg_ack`` as its own state. A request that is still high when a core reset ends is
 therefore performed again with the captured address and data, and its second acknowledge cannot
-end the next transfer. The reset lengths are in the interface note.
+end the next transfer. This replay argument needs ``cfg_clk`` to be at least four times slower
+than ``core_clk``. The nominal ratio is 10.6. The reset lengths are in the interface note.
 
 While ``core_rst_n`` is low every coarse clock-gate enable is forced on, so that gated registers see
 the reset.

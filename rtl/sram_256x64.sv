@@ -1,0 +1,34 @@
+// 256x64 SRAM macro with its read data registered in the cycle after a read.
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] rd_out;
+  logic        read_q;
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rd_out)
+  );
+
+  // The macro's output is unknown after any cycle without a read, so only a read is captured.
+  always_ff @(posedge clk) begin
+    read_q <= ce && !we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= rd_out;
+    end
+  end
+
+endmodule
