@@ -197,7 +197,7 @@ sampled). A later first pilot costs throughput only. The first pilot must not co
 because the running symbol may still read the store that the new symbol overwrites.
 
 While a register write waits for the engine (see Registers), credits are held back. A held credit
-is sent in the cycle the write commits, or when a ``cfg_rst_n`` discards the write.
+is sent in the cycle after the write commits, or after a ``cfg_rst_n`` discards the write.
 
 Estimate output
 ---------------

@@ -80,52 +80,45 @@ module err_select (
 
   // SQUARE, PARTIAL SUMS, EDGE S+j+15
   // The square uses u = |e| - 1 for negative e (the ones' complement) plus 2u + 1, so no negation
-  // is needed. Its partial-product rows are summed in two interleaved halves of at most five rows
-  // per column, and the halves meet in the next stage.
-  logic        neg_i;
-  logic        neg_q;
-  logic [18:0] u_i;
-  logic [18:0] u_q;
-  logic        big_i;
-  logic        big_q;
-  logic [31:0] even_i;
-  logic [31:0] odd_i;
-  logic [31:0] even_q;
-  logic [31:0] odd_q;
+  // is needed. Its partial-product rows are summed in three interleaved parts of at most three
+  // rows per column, and the parts meet in the next stage. For e = -2^16 the test on u passes,
+  // but the exact square 2^32 saturates the sum anyway.
+  logic             neg_i;
+  logic             neg_q;
+  logic [18:0]      u_i;
+  logic [18:0]      u_q;
+  logic             big_i;
+  logic             big_q;
+  logic [2:0][31:0] part_i;
+  logic [2:0][31:0] part_q;
 
   assign neg_i = e_i[18];
   assign neg_q = e_q[18];
   assign u_i   = e_i ^ {19{neg_i}};
   assign u_q   = e_q ^ {19{neg_q}};
-  assign big_i = u_i[18:16] != 3'd0 || (neg_i && u_i[15:0] == 16'hffff);
-  assign big_q = u_q[18:16] != 3'd0 || (neg_q && u_q[15:0] == 16'hffff);
+  assign big_i = u_i[18:16] != 3'd0;
+  assign big_q = u_q[18:16] != 3'd0;
 
   // Row k of u * u is u[k] * (2^2k + 2^(2k+2) * (u >> (k+1))).
   always_comb begin
-    even_i = '0;
-    odd_i  = {15'd0, {16{neg_i}} & u_i[15:0], neg_i};
-    even_q = '0;
-    odd_q  = {15'd0, {16{neg_q}} & u_q[15:0], neg_q};
-    for (int k = 0; k < 16; k += 2) begin
-      even_i = even_i + ({32{u_i[k]}} & ((32'(u_i[15:0] >> (k + 1)) << (2 * k + 2)) | (32'd1 << (2 * k))));
-      even_q = even_q + ({32{u_q[k]}} & ((32'(u_q[15:0] >> (k + 1)) << (2 * k + 2)) | (32'd1 << (2 * k))));
-    end
-    for (int k = 1; k < 16; k += 2) begin
-      odd_i = odd_i + ({32{u_i[k]}} & ((32'(u_i[15:0] >> (k + 1)) << (2 * k + 2)) | (32'd1 << (2 * k))));
-      odd_q = odd_q + ({32{u_q[k]}} & ((32'(u_q[15:0] >> (k + 1)) << (2 * k + 2)) | (32'd1 << (2 * k))));
+    part_i    = '0;
+    part_q    = '0;
+    part_i[2] = {15'd0, {16{neg_i}} & u_i[15:0], neg_i};
+    part_q[2] = {15'd0, {16{neg_q}} & u_q[15:0], neg_q};
+    for (int k = 0; k < 16; k++) begin
+      part_i[k % 3] = part_i[k % 3] + ({32{u_i[k]}} & ((32'(u_i[15:0] >> (k + 1)) << (2 * k + 2)) | (32'd1 << (2 * k))));
+      part_q[k % 3] = part_q[k % 3] + ({32{u_q[k]}} & ((32'(u_q[15:0] >> (k + 1)) << (2 * k + 2)) | (32'd1 << (2 * k))));
     end
   end
 
-  logic        s1_v;
-  logic [1:0]  s1_cand;
-  logic        s1_end;
-  logic        s1_par;
-  logic [2:0]  s1_set;
-  logic        s1_big;
-  logic [31:0] s1_even_i;
-  logic [31:0] s1_odd_i;
-  logic [31:0] s1_even_q;
-  logic [31:0] s1_odd_q;
+  logic             s1_v;
+  logic [1:0]       s1_cand;
+  logic             s1_end;
+  logic             s1_par;
+  logic [2:0]       s1_set;
+  logic             s1_big;
+  logic [2:0][31:0] s1_part_i;
+  logic [2:0][31:0] s1_part_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,10 +135,8 @@ module err_select (
       s1_par    <= e_par;
       s1_set    <= e_set;
       s1_big    <= big_i || big_q;
-      s1_even_i <= even_i;
-      s1_odd_i  <= odd_i;
-      s1_even_q <= even_q;
-      s1_odd_q  <= odd_q;
+      s1_part_i <= part_i;
+      s1_part_q <= part_q;
     end
   end
 
@@ -155,7 +146,8 @@ module err_select (
   logic [3:0]       fresh;               // sum restarts at the next error
   logic [33:0]      sq_sum;
 
-  assign sq_sum = 34'(s1_even_i) + 34'(s1_odd_i) + 34'(s1_even_q) + 34'(s1_odd_q);
+  assign sq_sum = 34'(s1_part_i[0]) + 34'(s1_part_i[1]) + 34'(s1_part_i[2])
+                + 34'(s1_part_q[0]) + 34'(s1_part_q[1]) + 34'(s1_part_q[2]);
 
   logic        s2_v;
   logic [1:0]  s2_cand;

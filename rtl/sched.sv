@@ -440,11 +440,12 @@ module sched (
     end
   end
 
-  // pass-1 cursor
+  // CURSORS
   logic [10:0] rb6_init;
 
   assign rb6_init = {ctx_first_rb[!ctx_wp], 2'd0} + {1'b0, ctx_first_rb[!ctx_wp], 1'b0};
 
+  // pass 1
   always_ff @(posedge clk_dp) begin
     if (init) begin
       c1_cand  <= 2'd0;
@@ -475,15 +476,15 @@ module sched (
     end
   end
 
-  // pass-2 cursor
+  // pass 2
   always_ff @(posedge clk_dp) begin
     if (init) begin
-      c2_j      <= 4'd0;
-      c2_rb6    <= rb6_init;
-      c2_first  <= 1'b1;
-      c2_rem    <= ctx_nrb[!ctx_wp] - 9'd1;
-      c2_rbg    <= 5'd0;
-      c2_gidx   <= 5'd0;
+      c2_j     <= 4'd0;
+      c2_rb6   <= rb6_init;
+      c2_first <= 1'b1;
+      c2_rem   <= ctx_nrb[!ctx_wp] - 9'd1;
+      c2_rbg   <= 5'd0;
+      c2_gidx  <= 5'd0;
     end else if (emit_p2) begin
       if (c2_j == 4'd11) begin
         c2_j     <= 4'd0;
@@ -491,8 +492,8 @@ module sched (
         c2_first <= 1'b0;
         c2_rem   <= c2_rem - 9'd1;
         if (c2_rb_end) begin
-          c2_rbg    <= 5'd0;
-          c2_gidx   <= c2_gidx + 5'd1;
+          c2_rbg  <= 5'd0;
+          c2_gidx <= c2_gidx + 5'd1;
         end else begin
           c2_rbg <= c2_rbg + 5'd1;
         end

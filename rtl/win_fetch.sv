@@ -28,7 +28,10 @@ module win_fetch (
 );
 
   // Reader r is {pass, previous store}: 0 pass-1 cur, 1 pass-1 prev, 2 pass-2 cur, 3 pass-2 prev.
-  // Each reader keeps the last four words it read, in the cache entry given by address bits 1:0.
+  // A cur reader keeps its last three words, in cache entry (word mod 3), and a prev reader its
+  // last two, in entry (word mod 2). A word is read in the cycle its first item's descriptor
+  // arrives, and the items still to be assembled then span at most three cur words and two prev
+  // words, so the entry it replaces is no longer needed.
   localparam int DELAY = 9;              // descriptor to the assembly stage
 
   // WORD NEEDS
@@ -69,25 +72,49 @@ module win_fetch (
 
   // READ REQUESTS
   logic [8:0]       done_word;
+  logic [1:0]       word_m3;             // first word mod 3
   logic [3:0][8:0]  fetch_now;
+  logic [3:0][8:0]  fetch_step;          // next word after a grant, formed beside the arbiter
+  logic [3:0][1:0]  entry_now;
+  logic [3:0][1:0]  entry_step;
   logic [3:0][8:0]  need_now;
   logic [3:0]       on_now;
   logic [3:0]       store_now;
   logic [3:0]       pending;
   logic [3:0]       written;
   logic [3:0]       want;
+  logic [3:0][1:0]  entry;               // cache entry of the next cur word
+
+  function automatic logic [1:0] mod3(input logic [8:0] value);
+    logic [3:0] sum;
+    logic [2:0] fold;
+    sum  = {2'b00, value[1:0]} + {2'b00, value[3:2]} + {2'b00, value[5:4]}
+           + {2'b00, value[7:6]} + {3'b000, value[8]};
+    fold = {1'b0, sum[1:0]} + {1'b0, sum[3:2]};
+    case (fold)
+      3'd0, 3'd3, 3'd6: mod3 = 2'd0;
+      3'd1, 3'd4:       mod3 = 2'd1;
+      default:          mod3 = 2'd2;
+    endcase
+  endfunction
 
   assign done_word = wr_done_g[10:2];
+  assign word_m3   = mod3(word_lo);
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      fetch_now[r] = restart[r / 2] ? need_lo[r] : fetch[r];
-      need_now[r]  = hit[r / 2] ? need_hi[r] : need[r];
-      store_now[r] = (restart[r / 2] ? d_cur_store : stream_store[r / 2]) ^ (r % 2 == 1);
+      fetch_now[r]  = restart[r / 2] ? need_lo[r] : fetch[r];
+      fetch_step[r] = fetch_now[r] + 9'd1;
+      need_now[r]   = hit[r / 2] ? need_hi[r] : need[r];
+      store_now[r]  = (restart[r / 2] ? d_cur_store : stream_store[r / 2]) ^ (r % 2 == 1);
       if (r % 2 == 0) begin
-        on_now[r] = act[r / 2] || hit[r / 2];
+        on_now[r]     = act[r / 2] || hit[r / 2];
+        entry_now[r]  = restart[r / 2] ? word_m3 : entry[r];
+        entry_step[r] = entry_now[r] == 2'd2 ? 2'd0 : entry_now[r] + 2'd1;
       end else begin
-        on_now[r] = restart[r / 2] ? d_prev_en : act[r / 2] && stream_prev[r / 2];
+        on_now[r]     = restart[r / 2] ? d_prev_en : act[r / 2] && stream_prev[r / 2];
+        entry_now[r]  = {1'b0, fetch_now[r][0]};
+        entry_step[r] = '0;
       end
     end
   end
@@ -105,19 +132,19 @@ module win_fetch (
   logic [3:0]       grant;
   logic [1:0]       taken;
   logic [1:0][8:0]  grant_addr;
-  logic [1:0][1:0]  grant_reader;
+  logic [1:0][3:0]  grant_dest;          // {reader, entry}
 
   always_comb begin
-    grant        = 4'b0000;
-    taken        = 2'b00;
-    grant_addr   = '0;
-    grant_reader = '0;
+    grant      = 4'b0000;
+    taken      = 2'b00;
+    grant_addr = '0;
+    grant_dest = '0;
     for (int r = 0; r < 4; r++) begin
       if (want[r] && !taken[store_now[r]]) begin
-        grant[r]                   = 1'b1;
-        taken[store_now[r]]        = 1'b1;
-        grant_addr[store_now[r]]   = fetch_now[r];
-        grant_reader[store_now[r]] = 2'(r);
+        grant[r]                 = 1'b1;
+        taken[store_now[r]]      = 1'b1;
+        grant_addr[store_now[r]] = fetch_now[r];
+        grant_dest[store_now[r]] = {2'(r), entry_now[r]};
       end
     end
   end
@@ -139,7 +166,8 @@ module win_fetch (
     end
     for (int r = 0; r < 4; r++) begin
       if (restart[r / 2] || grant[r]) begin
-        fetch[r] <= fetch_now[r] + {8'd0, grant[r]};
+        fetch[r] <= grant[r] ? fetch_step[r] : fetch_now[r];
+        entry[r] <= grant[r] ? entry_step[r] : entry_now[r];
       end
       if (hit[r / 2]) begin
         need[r] <= need_hi[r];
@@ -150,7 +178,7 @@ module win_fetch (
   // request registers drive the store ports
   logic [1:0]       req;
   logic [1:0][8:0]  req_addr;
-  logic [1:0][1:0]  req_reader;
+  logic [1:0][3:0]  req_dest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,8 +191,8 @@ module win_fetch (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (taken[k]) begin
-        req_addr[k]   <= grant_addr[k];
-        req_reader[k] <= grant_reader[k];
+        req_addr[k] <= grant_addr[k];
+        req_dest[k] <= grant_dest[k];
       end
     end
   end
@@ -174,14 +202,15 @@ module win_fetch (
   assign rd_addr1 = req_addr[1];
 
   // WORD CACHE
-  // The read word reaches the store port two edges after the request, so the cache entry
+  // The read word reaches the store port two edges after the request, so its cache entry
   // follows it through two stages.
-  logic [1:0]       ret_a;
-  logic [1:0]       ret_b;
-  logic [1:0][3:0]  dest_a;              // {reader, entry}
-  logic [1:0][3:0]  dest_b;
-  logic [1:0][95:0] ret_word;            // {Q, I} of lanes 0 to 3
-  logic [3:0][3:0][95:0] cache;          // [reader][entry]
+  logic [1:0]            ret_a;
+  logic [1:0]            ret_b;
+  logic [1:0][3:0]       dest_a;
+  logic [1:0][3:0]       dest_b;
+  logic [1:0][95:0]      ret_word;       // {Q, I} of lanes 0 to 3
+  logic [1:0][2:0][95:0] cur_cache;      // [pass][entry]
+  logic [1:0][1:0][95:0] prev_cache;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,7 +225,7 @@ module win_fetch (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (req[k]) begin
-        dest_a[k] <= {req_reader[k], req_addr[k][1:0]};
+        dest_a[k] <= req_dest[k];
       end
       if (ret_a[k]) begin
         dest_b[k] <= dest_a[k];
@@ -210,12 +239,19 @@ module win_fetch (
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      for (int e = 0; e < 4; e++) begin
-        if (ret_b[1] && dest_b[1] == 4'(4 * r + e)) begin
-          cache[r][e] <= ret_word[1];
-        end else if (ret_b[0] && dest_b[0] == 4'(4 * r + e)) begin
-          cache[r][e] <= ret_word[0];
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < 3; e++) begin
+        if (ret_b[1] && dest_b[1] == {2'(2 * p), 2'(e)}) begin
+          cur_cache[p][e] <= ret_word[1];
+        end else if (ret_b[0] && dest_b[0] == {2'(2 * p), 2'(e)}) begin
+          cur_cache[p][e] <= ret_word[0];
+        end
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (ret_b[1] && dest_b[1] == {2'(2 * p + 1), 2'(e)}) begin
+          prev_cache[p][e] <= ret_word[1];
+        end else if (ret_b[0] && dest_b[0] == {2'(2 * p + 1), 2'(e)}) begin
+          prev_cache[p][e] <= ret_word[0];
         end
       end
     end
@@ -224,7 +260,7 @@ module win_fetch (
   // ITEM DELAY
   logic [2:0]               prev_in;     // prev[base+1 .. base+3] inside the stored allocation
   logic [DELAY:1]           item_v;
-  logic [DELAY:1][10:0]     item;        // {pass, base[3:0], zero, prev_in}
+  logic [DELAY-1:1][11:0]   item;        // {pass, base[2:0], base word mod 3, zero, prev_in}
 
   always_comb begin
     for (int k = 1; k <= 3; k++) begin
@@ -243,61 +279,111 @@ module win_fetch (
 
   always_ff @(posedge clk) begin
     if (d_valid) begin
-      item[1] <= {d_pass, d_base_g[3:0], d_zero, prev_in};
+      item[1] <= {d_pass, d_base_g[2:0], word_m3, d_zero, prev_in};
     end
-    for (int i = 2; i <= DELAY; i++) begin
+    for (int i = 2; i < DELAY; i++) begin
       if (item_v[i - 1]) begin
         item[i] <= item[i - 1];
       end
     end
   end
 
-  // WINDOW ASSEMBLY
-  logic             a_pass;
-  logic [3:0]       a_base;
-  logic [2:0]       a_zero;
-  logic [2:0]       a_prev_in;
-  logic [3:0][95:0] cur_words;
-  logic [3:0][95:0] prev_words;
-  logic [5:0][23:0] cur_pilot;           // cur[base+0 .. base+5]
-  logic [3:1][23:0] prev_pilot;          // prev[base+1 .. base+3]
-  logic [7:0][23:0] window;
-  logic [23:0]      target;
+  // SLOT SELECTS
+  // The last stage holds one-hot selects into the caches, with zeroed slots selecting nothing,
+  // so that no single register steers the whole window.
+  logic             p_pass;
+  logic [2:0]       p_base;
+  logic [1:0]       p_m3;
+  logic [2:0]       p_zero;
+  logic [2:0]       p_prev_in;
+  logic [5:0][3:0]  cur_pos;             // cur[base+t] at {entry, lane}
+  logic [3:1][2:0]  prev_pos;            // prev[base+t] at {entry, lane}
+  logic [3:0]       target_pos;
+  logic [4:0][23:0] cur_sel;             // slots 0-4 {pass 2, pass 1}
+  logic [19:0]      mid_sel;             // slot 5 {cur 2, prev 1}
+  logic [7:6][15:0] prev_sel;            // slots 6-7 {pass 2, pass 1}
+  logic [11:0]      target_sel;
 
-  assign {a_pass, a_base, a_zero, a_prev_in} = item[DELAY];
+  assign {p_pass, p_base, p_m3, p_zero, p_prev_in} = item[DELAY - 1];
+
+  function automatic logic [3:0] cur_place(input logic [1:0] lane, input logic [1:0] m3,
+                                           input logic [2:0] offset);
+    logic [3:0] sum;
+    logic [2:0] word;
+    sum  = {2'b00, lane} + {1'b0, offset};
+    word = {1'b0, m3} + {1'b0, sum[3:2]};
+    cur_place = {word >= 3'd3 ? 2'(word - 3'd3) : word[1:0], sum[1:0]};
+  endfunction
 
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      cur_words[e]  = a_pass ? cache[2][e] : cache[0][e];
-      prev_words[e] = a_pass ? cache[3][e] : cache[1][e];
-    end
-  end
-
-  always_comb begin
-    logic [3:0] g;
     for (int t = 0; t < 6; t++) begin
-      g            = a_base + 4'(t);
-      cur_pilot[t] = cur_words[g[3:2]][24 * g[1:0] +: 24];
+      cur_pos[t] = cur_place(p_base[1:0], p_m3, 3'(t));
     end
     for (int t = 1; t <= 3; t++) begin
-      g             = a_base + 4'(t);
-      prev_pilot[t] = prev_words[g[3:2]][24 * g[1:0] +: 24];
+      prev_pos[t] = p_base + 3'(t);
+    end
+    target_pos = cur_place(p_base[1:0], p_m3, p_zero);
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_v[DELAY - 1]) begin
+      cur_sel    <= '0;
+      mid_sel    <= '0;
+      prev_sel   <= '0;
+      target_sel <= '0;
+      for (int t = 0; t < 5; t++) begin
+        cur_sel[t][12 * p_pass + cur_pos[t]] <= p_pass || p_zero != 3'(t);
+      end
+      if (p_pass) begin
+        mid_sel[8 + cur_pos[5]] <= 1'b1;
+      end else begin
+        mid_sel[5'(prev_pos[1])] <= p_prev_in[0];
+        target_sel[target_pos] <= 1'b1;
+      end
+      prev_sel[6][8 * p_pass + prev_pos[2]] <= p_prev_in[1];
+      prev_sel[7][8 * p_pass + prev_pos[3]] <= p_prev_in[2];
     end
   end
 
-  // pass 1 zeroes its own target, pass 2 takes a sixth cur pilot in slot 5
+  // WINDOW ASSEMBLY
+  logic [1:0][11:0][23:0] cur_pilot;     // [pass][place]
+  logic [1:0][7:0][23:0]  prev_pilot;
+  logic [7:0][23:0]       window;
+  logic [23:0]            target;
+
   always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 12; i++) begin
+        cur_pilot[p][i] = cur_cache[p][i / 4][24 * (i % 4) +: 24];
+      end
+      for (int i = 0; i < 8; i++) begin
+        prev_pilot[p][i] = prev_cache[p][i / 4][24 * (i % 4) +: 24];
+      end
+    end
+  end
+
+  always_comb begin
+    window = '0;
+    target = '0;
     for (int t = 0; t < 5; t++) begin
-      window[t] = !a_pass && a_zero == 3'(t) ? 24'd0 : cur_pilot[t];
+      for (int i = 0; i < 24; i++) begin
+        window[t] = window[t] | (cur_pilot[i / 12][i % 12] & {24{cur_sel[t][i]}});
+      end
     end
-    if (a_pass) begin
-      window[5] = cur_pilot[5];
-    end else begin
-      window[5] = a_prev_in[0] ? prev_pilot[1] : 24'd0;
+    for (int i = 0; i < 8; i++) begin
+      window[5] = window[5] | (prev_pilot[0][i] & {24{mid_sel[i]}});
     end
-    window[6] = a_prev_in[1] ? prev_pilot[2] : 24'd0;
-    window[7] = a_prev_in[2] ? prev_pilot[3] : 24'd0;
-    target    = a_pass ? 24'd0 : cur_pilot[a_zero];
+    for (int i = 0; i < 12; i++) begin
+      window[5] = window[5] | (cur_pilot[1][i] & {24{mid_sel[8 + i]}});
+    end
+    for (int t = 6; t < 8; t++) begin
+      for (int i = 0; i < 16; i++) begin
+        window[t] = window[t] | (prev_pilot[i / 8][i % 8] & {24{prev_sel[t][i]}});
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      target = target | (cur_pilot[0][i] & {24{target_sel[i]}});
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -373,7 +459,8 @@ module win_fetch (
           else $error("win_fetch: reader %0d lost the store port for word %0d past its deadline",
                       r, fetch_now[r]);
         if (hit[r / 2] && !restart[r / 2] && on_now[r]) begin
-          assert (need_hi[r] >= need[r] && need_hi[r] <= need[r] + 9'd1 && need_lo[r] + 9'd4 >= fetch[r])
+          assert (need_hi[r] >= need[r] && need_hi[r] <= need[r] + 9'd1
+                  && need_lo[r] + (r % 2 == 0 ? 9'd3 : 9'd2) >= fetch[r])
             else $error("win_fetch: pass %0d jumps outside its word cache", r / 2 + 1);
         end
       end
@@ -389,7 +476,7 @@ module win_fetch (
   logic [1:0][8:0]          tag_b;
   logic [3:0][3:0][9:0]     cache_tag;   // {store, word}
   logic [3:0][3:0]          cache_ok;
-  logic [DELAY:1][12:0]     chk;         // {cur store, prev enable, base}
+  logic [DELAY:1][13:0]     chk;         // {pass, cur store, prev enable, base}
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
@@ -401,7 +488,7 @@ module win_fetch (
       end
     end
     if (d_valid) begin
-      chk[1] <= {d_cur_store, d_prev_en, d_base_g};
+      chk[1] <= {d_pass, d_cur_store, d_prev_en, d_base_g};
     end
     for (int i = 2; i <= DELAY; i++) begin
       if (item_v[i - 1]) begin
@@ -433,23 +520,27 @@ module win_fetch (
     logic [8:0]  lo;
     logic [8:0]  hi;
     logic [8:0]  w;
+    logic [1:0]  place;
+    logic        pass;
     if (rst_n && item_v[DELAY]) begin
       base = chk[DELAY][10:0];
+      pass = chk[DELAY][13];
       for (int kind = 0; kind < 2; kind++) begin
         if (kind == 0) begin
           lo = base[10:2];
-          hi = 9'((base + (a_pass ? 11'd5 : 11'd4)) >> 2);
+          hi = 9'((base + (pass ? 11'd5 : 11'd4)) >> 2);
         end else begin
-          lo = 9'((base + (a_pass ? 11'd2 : 11'd1)) >> 2);
+          lo = 9'((base + (pass ? 11'd2 : 11'd1)) >> 2);
           hi = 9'((base + 11'd3) >> 2);
         end
         if (kind == 0 || chk[DELAY][11]) begin
           for (int i = 0; i < 3; i++) begin
             w = lo + 9'(i);
+            place = kind == 0 ? 2'(w % 9'd3) : {1'b0, w[0]};
             if (w <= hi) begin
-              assert (cache_ok[2 * a_pass + kind][w[1:0]]
-                      && cache_tag[2 * a_pass + kind][w[1:0]] == {chk[DELAY][12] ^ 1'(kind), w})
-                else $error("win_fetch: pass %0d window at %0d misses word %0d", a_pass + 1, base, w);
+              assert (cache_ok[2 * pass + kind][place]
+                      && cache_tag[2 * pass + kind][place] == {chk[DELAY][12] ^ 1'(kind), w})
+                else $error("win_fetch: pass %0d window at %0d misses word %0d", pass + 1, base, w);
             end
           end
         end
