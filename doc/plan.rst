@@ -181,8 +181,11 @@ The credit of a symbol is sent so that the neighbor's next first pilot lands at
 symbols runs at 36 cycles per RB, which is ``288 / 8``.
 
 The next symbol writes the store that holds the previous symbol, whose pilots the running symbol may
-still read through reach-back. The window logic reads every previous-store word at least 6 cycles before
-the slot of the first item that uses it and keeps it while later items need it. The first write of the
+still read through reach-back. The window logic reads every store word at least 6 cycles before the slot of
+the first item that uses it, and keeps it while later items need it. The only exceptions are the
+first words of each pass in a symbol, which are read as soon as they are written and the store is
+free, at the latest one cycle before their slot. None of them is a word that the next symbol can
+overwrite in time, so the rule below holds. The first write of the
 next symbol comes no earlier than ``S + L - F + 1``, and the last store word a symbol's pass 2 first
 uses belongs to an item no earlier than slot ``L - 7``, read by ``S + L - 13`` at the latest, so the
 writer never overtakes the reader. The reference model checks this rule for every allocation size

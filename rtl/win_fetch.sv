@@ -56,11 +56,15 @@ module win_fetch (
   assign need_hi[3] = word_lo + {8'd0, base_lane != 2'd0};
 
   // STREAMS
+  // Each pass steps through a symbol by at most one word per descriptor, so a reader keeps a
+  // count of the words it still has to read rather than comparing addresses.
   logic [1:0]       act;                 // pass has seen a symbol since reset
   logic [1:0]       stream_store;        // cur store of the pass's symbol
   logic [1:0]       stream_prev;         // reach-back of the pass's symbol
   logic [3:0][8:0]  fetch;               // next word to read
-  logic [3:0][8:0]  need;                // last word needed so far
+  logic [3:0][1:0]  left;                // words needed but not yet read
+  logic [3:0]       need_odd;            // bit 0 of the last word needed
+  logic [3:0][1:0]  entry;               // cache entry of the next cur word
   logic [1:0]       hit;
   logic [1:0]       restart;
 
@@ -75,15 +79,14 @@ module win_fetch (
   logic [1:0]       word_m3;             // first word mod 3
   logic [3:0][8:0]  fetch_now;
   logic [3:0][8:0]  fetch_step;          // next word after a grant, formed beside the arbiter
+  logic [3:0][1:0]  left_now;
   logic [3:0][1:0]  entry_now;
   logic [3:0][1:0]  entry_step;
-  logic [3:0][8:0]  need_now;
   logic [3:0]       on_now;
   logic [3:0]       store_now;
   logic [3:0]       pending;
   logic [3:0]       written;
   logic [3:0]       want;
-  logic [3:0][1:0]  entry;               // cache entry of the next cur word
 
   function automatic logic [1:0] mod3(input logic [8:0] value);
     logic [3:0] sum;
@@ -105,8 +108,12 @@ module win_fetch (
     for (int r = 0; r < 4; r++) begin
       fetch_now[r]  = restart[r / 2] ? need_lo[r] : fetch[r];
       fetch_step[r] = fetch_now[r] + 9'd1;
-      need_now[r]   = hit[r / 2] ? need_hi[r] : need[r];
       store_now[r]  = (restart[r / 2] ? d_cur_store : stream_store[r / 2]) ^ (r % 2 == 1);
+      if (restart[r / 2]) begin
+        left_now[r] = 2'(need_hi[r] - need_lo[r]) + 2'd1;
+      end else begin
+        left_now[r] = left[r] + {1'b0, hit[r / 2] && need_hi[r][0] != need_odd[r]};
+      end
       if (r % 2 == 0) begin
         on_now[r]     = act[r / 2] || hit[r / 2];
         entry_now[r]  = restart[r / 2] ? word_m3 : entry[r];
@@ -122,9 +129,13 @@ module win_fetch (
   // A cur word of the symbol being received is read only once the store holds it.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      pending[r] = on_now[r] && fetch_now[r] <= need_now[r];
-      written[r] = r % 2 == 1 || store_now[r] != wr_store || fetch_now[r] < done_word;
-      want[r]    = pending[r] && written[r];
+      pending[r] = on_now[r] && left_now[r] != 2'd0;
+      if (restart[r / 2]) begin
+        written[r] = r % 2 == 1 || store_now[r] != wr_store || need_lo[r] < done_word;
+      end else begin
+        written[r] = r % 2 == 1 || store_now[r] != wr_store || fetch[r] < done_word;
+      end
+      want[r] = pending[r] && written[r];
     end
   end
 
@@ -169,8 +180,11 @@ module win_fetch (
         fetch[r] <= grant[r] ? fetch_step[r] : fetch_now[r];
         entry[r] <= grant[r] ? entry_step[r] : entry_now[r];
       end
+      if (hit[r / 2] || grant[r]) begin
+        left[r] <= left_now[r] - {1'b0, grant[r]};
+      end
       if (hit[r / 2]) begin
-        need[r] <= need_hi[r];
+        need_odd[r] <= need_hi[r][0];
       end
     end
   end
@@ -415,6 +429,7 @@ module win_fetch (
   logic [3:0]            in_burst;
   logic [3:0]            fresh;
   logic [3:0]            late;
+  logic [3:0][8:0]       need;           // last word needed
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -447,6 +462,9 @@ module win_fetch (
         burst_end[r] <= need_hi[r];
         burst_t0[r]  <= now;
       end
+      if (hit[r / 2]) begin
+        need[r] <= need_hi[r];
+      end
     end
   end
 
@@ -454,19 +472,22 @@ module win_fetch (
     if (rst_n) begin
       for (int r = 0; r < 4; r++) begin
         assert (!((fresh[r] || late[r]) && !written[r]))
-          else $error("win_fetch: reader %0d needs cur word %0d before it is written", r, fetch_now[r]);
+          else $error("win_fetch: reader %0d needs cur word %0d before it is written",
+                      r, fetch_now[r]);
         assert (!((fresh[r] || late[r]) && written[r] && !grant[r]))
           else $error("win_fetch: reader %0d lost the store port for word %0d past its deadline",
                       r, fetch_now[r]);
         if (hit[r / 2] && !restart[r / 2] && on_now[r]) begin
           assert (need_hi[r] >= need[r] && need_hi[r] <= need[r] + 9'd1
-                  && need_lo[r] + (r % 2 == 0 ? 9'd3 : 9'd2) >= fetch[r])
+                  && need_lo[r] + (r % 2 == 0 ? 9'd3 : 9'd2) >= fetch[r]
+                  && !(left[r] == 2'd3 && need_hi[r] != need[r]))
             else $error("win_fetch: pass %0d jumps outside its word cache", r / 2 + 1);
         end
       end
       if (d_valid && !d_pass) begin
         assert (d_tgt_g == d_base_g + 11'(d_zero))
-          else $error("win_fetch: pass-1 target %0d is not slot %0d of the window", d_tgt_g, d_zero);
+          else $error("win_fetch: pass-1 target %0d is not slot %0d of the window",
+                      d_tgt_g, d_zero);
       end
     end
   end
