@@ -311,7 +311,8 @@ is sampled. A symbol latches ``ACTIVE`` at its first pilot. A commit happens onl
 in which the receiver samples no pilot.
 
 If the request falls before a held write has been committed (only possible through a
-``cfg_rst_n``), the core discards the write. ``STATUS`` bits 1 and 2 are cleared by writing 1. An
+``cfg_rst_n``), the core discards the write. The core sees the fall through a two-flop
+synchronizer, so a commit within about two ``core_clk`` cycles of the reset edge still takes place. ``STATUS`` bits 1 and 2 are cleared by writing 1. An
 event in the same cycle as the clearing write wins, so the bit stays set. ``STATUS.wait`` is visible
 only to a second master or a debugger, since the port serves one transfer at a time.
 
@@ -332,7 +333,9 @@ Resets
        bits, the registers (to their reset values) and a waiting held write. The coefficient
        store keeps its contents. Pilots are ignored and no estimate or credit leaves while it is
        low. A register transfer in flight is completed after the reset by repeating the access
-       with the same captured address and data.
+       with the same captured address and data. This includes a write whose acknowledge the
+       master has seen, if it lowered ``reg_req`` less than about two ``cfg_clk`` cycles before the
+       reset ended.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Clears the register port's handshake and ``reg_ack``. ``reg_rdata`` keeps its value. The

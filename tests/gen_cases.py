@@ -29,7 +29,8 @@ SUBCARRIER_HZ = 30e3
 AMPLITUDE = 450.0
 
 # core.mem, cfg.mem and expect.mem opcodes
-CORE_END, CORE_IDLE, CORE_SYM, CORE_PILOT, CORE_RESET, CORE_WAIT_QUIET, CORE_MARK, CORE_WAIT_CFG = range(8)
+CORE_END, CORE_IDLE, CORE_SYM, CORE_PILOT, CORE_RESET, CORE_WAIT_QUIET, CORE_MARK, CORE_WAIT_CFG, \
+    CORE_ALIGN_CFG = range(9)
 CFG_END, CFG_IDLE, CFG_WRITE, CFG_READ, CFG_READX, CFG_RESET, CFG_MARK, CFG_WAIT_CORE, CFG_PERIOD, \
     CFG_WRITE_RESET = range(10)
 EXP_END, EXP_SYMBOL, EXP_ESTIMATE = range(3)
@@ -221,6 +222,12 @@ class Run:
         target = math.ceil(self.cfg_marks[k] / CORE_NS) + 4
         self.model.idle(max(0, target - self.model.now))
 
+    def align_cfg(self, k, edges, lead):
+        """Time the next pilot 'lead' core edges before cfg edge 'edges' after mark k."""
+        self.core_op(CORE_ALIGN_CFG, (k << 48) | (edges << 32) | lead)
+        target = math.ceil((self.cfg_marks[k] + edges * self.cfg_period_ns) / CORE_NS) - lead - 1
+        self.model.idle(max(0, target - self.model.now))
+
     # cfg thread
 
     def cfg_op(self, op, value, comment=None):
@@ -228,20 +235,23 @@ class Run:
             self.cfg.append("// " + comment)
         self.cfg.append(f"{(op << 60) | value:016x}")
 
-    def _access(self, commit_edge=None):
+    def _access(self, commit_edge=None, hold=0, mark=0):
         half = 4 * self.cfg_period_ns + 4 * CORE_NS
         self.cfg_ns += half
         if commit_edge is not None:
             self.cfg_ns = max(self.cfg_ns, commit_edge * CORE_NS)
-        self.cfg_ns += half
+        if mark:
+            self.cfg_marks[mark] = self.cfg_ns
+        self.cfg_ns += half + hold * self.cfg_period_ns
 
     def period(self, ps):
         self.cfg_op(CFG_PERIOD, ps)
         self.cfg_period_ns = ps / 1000
 
-    def write(self, addr, data, comment=None):
-        self.cfg_op(CFG_WRITE, (addr << 32) | data, comment)
-        self._access(self.model.write(addr, data))
+    def write(self, addr, data, comment=None, hold=0, mark=0):
+        """Four-phase write; hold keeps the request up after the acknowledge, mark is set at it."""
+        self.cfg_op(CFG_WRITE, (mark << 48) | (hold << 40) | (addr << 32) | data, comment)
+        self._access(self.model.write(addr, data), hold, mark)
 
     def read(self, addr, expected=None, comment=None):
         value = self.model.read(addr)
@@ -258,6 +268,10 @@ class Run:
         """Raise a write and abandon it with a cfg reset; the model sees no write."""
         self.cfg_op(CFG_WRITE_RESET, (cycles << 48) | (wait << 40) | (addr << 32) | data, comment)
         self.cfg_ns += (wait + cycles) * self.cfg_period_ns
+
+    def cfg_idle(self, cycles):
+        self.cfg_op(CFG_IDLE, cycles)
+        self.cfg_ns += cycles * self.cfg_period_ns
 
     def cfg_reset(self, cycles=4):
         self.cfg_op(CFG_RESET, cycles)
@@ -482,6 +496,18 @@ def run_reset_core():
     run.core_mark(4)
     run.wait_core(4)
     run.read(REG_STATUS, 0)
+
+    # The master keeps the request up after the acknowledge and lowers it, with new data on the pins,
+    # near the end of a core reset, so the block repeats the write. The written value is the reset
+    # value, so the register reads the same whether the repeat happens or not.
+    run.period(10000)
+    run.write(REG_COEF_DATA + 3, 0, "request held into a core reset", hold=3, mark=5)
+    run.wait_cfg(5)
+    run.core_reset(44)
+    run.core_mark(5)
+    run.wait_core(5)
+    run.read(REG_COEF_DATA + 3, 0)
+    run.read(REG_COEF_DATA + 2, 0)
     return run
 
 
@@ -515,6 +541,29 @@ def run_reset_cfg():
     run.wait_core(4)
     run.read(REG_STATUS, 0)
     run.read(REG_ACTIVE, ACTIVE_RESET)
+
+    # A held write of the value ACTIVE already holds is abandoned by a cfg reset while a one-RB
+    # symbol drains. The lead sweeps the drain across the reset edge one core cycle at a time, so
+    # some attempt commits in the cycles before the core sees the request fall.
+    idle_edges, wait_edges = 15, 24
+    for attempt, lead in enumerate(range(74, 98)):
+        mark = 5 + attempt
+        run.cfg_mark(mark)
+        run.cfg_idle(idle_edges)
+        run.write_reset(REG_ACTIVE, ACTIVE_RESET, wait_edges,
+                        comment=f"held write abandoned as the symbol drains, lead {lead}")
+        run.align_cfg(mark, idle_edges + wait_edges + 1, lead)
+        channel.evolve()
+        first_rb = 200 + attempt % 7
+        run.sym(burst(3, attempt % 16, first_rb, 1, allocation(channel.pilots(), first_rb, 1)),
+                comment=f"p3 s{attempt % 16} drains at the cfg reset")
+    run.read(REG_ACTIVE, ACTIVE_RESET)
+    send(7)
+    run.wait_quiet(50)
+    run.core_mark(40)
+    run.wait_core(40)
+    run.read(REG_ACTIVE, ACTIVE_RESET)
+    run.read(REG_STATUS, 0)
     return run
 
 

@@ -31,6 +31,7 @@ module sylph_ce_tb;
   localparam logic [3:0] OP_WAIT_QUIET = 4'd5;
   localparam logic [3:0] OP_MARK       = 4'd6;
   localparam logic [3:0] OP_WAIT_CFG   = 4'd7;
+  localparam logic [3:0] OP_ALIGN_CFG  = 4'd8;
 
   localparam logic [3:0] OP_WRITE      = 4'd2;
   localparam logic [3:0] OP_READ       = 4'd3;
@@ -162,6 +163,9 @@ module sylph_ce_tb;
   string cfg_waiting  = "reset";
   int    core_event = 0;
   int    cfg_event  = 0;
+  real   core_edge_ns = 0.0;       // time of the latest core_clk rising edge
+  real   cfg_edge_ns  = 0.0;
+  real   cfg_mark_ns  = 0.0;       // cfg_clk edge before the latest cfg MARK
   bit    cfg_done   = 1'b0;
 
   logic [63:0]  core_mem   [0:CORE_WORDS-1];
@@ -377,6 +381,7 @@ module sylph_ce_tb;
     forever begin
       #(low_ns);
       core_cycle = core_cycle + 1;
+      core_edge_ns = $realtime;
       core_clk = 1'b1;
       #(high_ns);
       core_clk = 1'b0;
@@ -389,6 +394,7 @@ module sylph_ce_tb;
     #(CFG_OFFSET_NS);
     forever begin
       cfg_cycle = cfg_cycle + 1;
+      cfg_edge_ns = $realtime;
       cfg_clk = 1'b1;
       #(cfg_half_ns);
       cfg_clk = 1'b0;
@@ -627,6 +633,24 @@ module sylph_ce_tb;
     reset_neighbor();
   endtask
 
+  // The next pilot is sampled exactly 'lead' core edges before the first core edge after cfg edge
+  // number 'edges' counted from the edge of cfg MARK 'event_number', which races a symbol's drain
+  // against a register event at core-cycle resolution. The cfg period must not change in between.
+  task automatic align_cfg(input int event_number, input int edges, input int lead);
+    real target_ns;
+    int  target_edge;
+    drive_idle();
+    core_waiting = "cfg event";
+    while (cfg_event < event_number) core_step();
+    core_waiting = "running";
+    target_ns = cfg_mark_ns + edges * 2.0 * cfg_half_ns;
+    target_edge = core_cycle + $rtoi((target_ns - core_edge_ns) / period_ns) + 1;
+    if (target_edge - lead - 1 < core_cycle) begin
+      fail_now($sformatf("core.mem word %0d aligns to core edge %0d, which has passed", core_pc, target_edge - lead));
+    end
+    while (core_cycle < target_edge - lead - 1) core_step();
+  endtask
+
   task automatic add_symbol(input int t0);
     logic [96:0] header;
     int          start;
@@ -762,6 +786,9 @@ module sylph_ce_tb;
             window_start_cycle = core_cycle;
           end
         end
+        OP_ALIGN_CFG: begin
+          align_cfg(int'(core_mem[core_pc][55:48]), int'(core_mem[core_pc][47:32]), int'(word[31:0]));
+        end
         default: begin
           fail_now($sformatf("core.mem word %0d has unknown op %0d", core_pc, op));
           running = 1'b0;
@@ -788,7 +815,7 @@ module sylph_ce_tb;
   endtask
 
   task automatic transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
-                          output logic [31:0] rdata);
+                          input int hold, input int mark, output logic [31:0] rdata);
     bit held;
     held = write && (address == ADDR_ACTIVE || address == ADDR_COEF_WRITE);
     reg_write = write;
@@ -802,10 +829,22 @@ module sylph_ce_tb;
     rdata = rdata_seen;
     progress();
 
-    // Address and data may change with the falling request, which shows whether the block captured them.
+    // A slow master keeps the request up after the acknowledge.
+    if (mark != 0) begin
+      cfg_mark_ns = cfg_edge_ns;
+      cfg_event = mark;
+    end
+    repeat (hold) begin
+      cfg_step();
+      if (!write && rdata_seen !== rdata) begin
+        report($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", rdata, rdata_seen));
+      end
+    end
+
+    // Address and data change with the falling request and then point at a neighbouring register, so
+    // an access captured again later shows in a read.
     reg_req   = 1'b0;
-    reg_write = 1'b0;
-    reg_addr  = ~address;
+    reg_addr  = address ^ 8'h01;
     reg_wdata = ~data;
     if (held) begin
       held_outstanding = 1'b0;
@@ -845,8 +884,7 @@ module sylph_ce_tb;
     end
     cfg_rst_n = 1'b1;
     reg_req   = 1'b0;
-    reg_write = 1'b0;
-    reg_addr  = ~address;
+    reg_addr  = address ^ 8'h01;
     reg_wdata = ~data;
     if (held) begin
       held_outstanding = 1'b0;
@@ -886,17 +924,17 @@ module sylph_ce_tb;
           end
         end
         OP_WRITE: begin
-          transfer(1'b1, word[39:32], word[31:0], rdata);
+          transfer(1'b1, word[39:32], word[31:0], int'(word[47:40]), int'(word[55:48]), rdata);
         end
         OP_READ: begin
-          transfer(1'b0, word[39:32], 32'h0, rdata);
+          transfer(1'b0, word[39:32], 32'h0, 0, 0, rdata);
           if (rdata !== word[31:0]) begin
             report($sformatf("read of register 0x%02h (cfg word %0d) returned 0x%08h, expected 0x%08h",
                              word[39:32], cfg_pc, rdata, word[31:0]));
           end
         end
         OP_READX: begin
-          transfer(1'b0, word[39:32], 32'h0, rdata);
+          transfer(1'b0, word[39:32], 32'h0, 0, 0, rdata);
         end
         OP_CFG_RESET: begin
           cfg_rst_n = 1'b0;
@@ -907,6 +945,7 @@ module sylph_ce_tb;
           cfg_rst_n = 1'b1;
         end
         OP_MARK: begin
+          cfg_mark_ns = cfg_edge_ns;
           cfg_event = int'(word[31:0]);
         end
         OP_WAIT_CORE: begin
