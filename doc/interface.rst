@@ -144,7 +144,8 @@ synchronous to ``cfg_clk``. Every output comes straight from a flip-flop.
      - Scan chain outputs
 
 Chains 0 to 22 hold ``core_clk`` flip-flops and chain 23 holds the ``cfg_clk`` flip-flops. In the
-RTL the scan outputs are driven low; chains are stitched after placement.
+RTL the scan outputs are driven low; chains are stitched after placement. While ``scan_en`` is low,
+``scan_in`` is ignored and ``scan_out`` is held low.
 
 Pilot input
 -----------

@@ -1,0 +1,127 @@
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON    := python3
+NUM_CORES  := 4
+
+BUILD     := build
+WORK      := $(BUILD)/flow
+RESULTS   := $(WORK)/results/asap7/sylph_ce/base
+STAMPS    := $(WORK)/stamps
+PLACED    := $(RESULTS)/3_3_place_gp.odb
+CONFIG    := signoff/sylph_ce.toml
+
+# ORFS
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
+# scan twin, and the flops must map to DFFHQN for the swap to SDFH.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_ARGS ?=
+ORFS_ARGS  = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+             VERILOG_FILES='$(RTL)' DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+
+TOOLS := $(shell { yosys -V; openroad -version; git -C $(FLOW_HOME) rev-parse HEAD 2>/dev/null; } | tr '\n' ' ')
+ifeq ($(origin RTL),undefined)
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
+
+KEY_TEXT = $(subst ",,$(subst ',,$(TOOLS) $(ORFS_ARGS)))
+
+# STAGE INPUTS
+SYNTH_INPUTS      = design.json $(RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc
+FLOORPLAN_INPUTS  = flow/floorplan/outline.py flow/floorplan/macros.tcl flow/floorplan/pins.tcl flow/floorplan/pdn.tcl \
+                    flow/scan/swap.tcl
+GLOBALPLACE_INPUTS = flow/hooks/global_place.tcl flow/scan/stitch.tcl flow/hooks/placed_check.tcl
+PLACE_INPUTS      =
+CTS_INPUTS        = flow/hooks/cts_repair.tcl
+GRT_INPUTS        =
+ROUTE_INPUTS      =
+FINAL_INPUTS      = flow/hooks/final_report_rc.tcl
+
+# The outline follows the synthesized netlist, with every flop at its scan size.
+LEF      := $(FLOW_HOME)/platforms/asap7/lef
+OUTLINE   = $(PYTHON) flow/floorplan/outline.py $(RESULTS)/1_2_yosys.v $(WORK)/outline.mk \
+            $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x128.lef $(LEF)/fakeram_256x64.lef
+
+# STAGES
+# A stage runs again only when the hash of its inputs, of the stage before it, of the tools and of
+# the flow arguments differs from its stamp. File dates play no part, so a fresh checkout of an
+# unchanged design reuses the databases under build/.
+define stage
+.PHONY: $(1)
+$(1): $(2)
+	@key=$$$$( { cat $(STAMPS)/$(2).key 2>/dev/null; echo "$(KEY_TEXT)"; \
+	  for file in $(3); do if [ -f $$$$file ]; then sha256sum $$$$file; else echo "missing $$$$file"; fi; done; } \
+	  | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/$(5) ] && [ "$$$$key" = "$$$$(cat $(STAMPS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  mkdir -p $(STAMPS); rm -f $(STAMPS)/$(1).key; \
+	  $(6) \
+	  $(ORFS) $(4); \
+	  echo $$$$key > $(STAMPS)/$(1).key; \
+	fi
+endef
+
+$(eval $(call stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
+$(eval $(call stage,floorplan,synth,flow/config.mk $(FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb,$(OUTLINE);))
+$(eval $(call stage,globalplace,floorplan,flow/config.mk $(GLOBALPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
+$(eval $(call stage,place,globalplace,flow/config.mk $(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
+$(eval $(call stage,cts,place,flow/config.mk $(CTS_INPUTS) constraints/flow.sdc,do-cts,4_cts.odb))
+$(eval $(call stage,grt,cts,flow/config.mk $(GRT_INPUTS),do-5_1_grt,5_1_grt.odb))
+$(eval $(call stage,route,grt,flow/config.mk $(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+$(eval $(call stage,final,route,flow/config.mk $(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds))
+
+# SIGN-OFF
+# The verdict is the last line of the output. Every verdict other than FAIL and ERROR exits 0, so the
+# line itself is checked too.
+verdict = mkdir -p $(dir $(2)); signoff run $(CONFIG) $(1) -j $(NUM_CORES) --out $(2) 2>&1 | tee $(2).log; \
+  tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+.PHONY: lint-signoff early signoff
+lint-signoff:
+	$(call verdict,--only lock$(,)design$(,)bench,$(BUILD)/ci/signoff)
+
+early: globalplace
+	$(call verdict,--early $(PLACED),$(BUILD)/ci/early)
+
+signoff: final power-sources
+	$(call verdict,,$(BUILD)/signoff/sylph_ce)
+
+, := ,
+
+# POWER SOURCES
+# Feed points under the assumed bumps, taken from the floorplan's M9 straps. The outline moves with
+# the netlist until RTL freeze, so a sign-off run writes the list afresh, and power-check holds the
+# committed one to the current floorplan.
+POWER_SOURCES := signoff/sylph_ce.power.toml
+BUMPS          = openroad -python -no_splash -exit flow/bumps.py $(RESULTS)/2_floorplan.odb
+
+.PHONY: power-sources power-check
+power-sources: floorplan
+	$(BUMPS) $(POWER_SOURCES)
+
+power-check: floorplan
+	mkdir -p $(BUILD)/ci
+	$(BUMPS) $(BUILD)/ci/power.toml
+	diff -u $(POWER_SOURCES) $(BUILD)/ci/power.toml
+
+# CI
+.PHONY: ci model-tests cases floorplan-check
+model-tests:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) tests/gen_cases.py --check
+
+floorplan-check: globalplace
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED) flow/config.mk
+
+ci: model-tests cases lint-signoff globalplace early floorplan-check
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK) $(BUILD)/ci

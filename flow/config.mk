@@ -1,0 +1,67 @@
+# DESIGN
+export DESIGN_NAME     = sylph_ce
+export DESIGN_NICKNAME = sylph_ce
+export PLATFORM        = asap7
+
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE       = constraints/flow.sdc
+export FLOW_SDC_FILE  = constraints/flow.sdc
+
+# LIBRARIES
+# LVT gives the flops and the clock tree. RVT carries the clock-gate cells and the slack-rich logic
+# at a tenth of LVT leakage, SLVT the critical paths.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The SRAMs have only a typical view, which is read at both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_SCRIPT          = flow/synth.tcl
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_ARGS            = -noabc
+export ADDER_MAP_FILE        =
+export ABC_AREA              = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+# ABC maps over all three flavours, dfflibmap to the first. LVT alone left the Booth products
+# 261 ps short at synthesis.
+export SYNTH_MAP_VT          = L R SL
+export SYNTH_CLOCK_GATE      = ICGx1_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN  = 4
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from the synthesized netlist.
+-include $(WORK_HOME)/outline.mk
+
+export MACRO_PLACEMENT_TCL = flow/floorplan/macros.tcl
+export IO_CONSTRAINTS      = flow/floorplan/pins.tcl
+export PDN_TCL             = flow/floorplan/pdn.tcl
+export POST_FLOORPLAN_TCL  = flow/scan/swap.tcl
+
+# PLACEMENT
+# The pins are placed with the floorplan, so the placement without them is skipped and the chains
+# are stitched after the full global placement.
+export POST_GLOBAL_PLACE_TCL = flow/hooks/global_place.tcl
+
+# CLOCK TREE
+# Port budgets follow the built tree, so repair runs only after the SDC has been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/hooks/cts_repair.tcl
+
+# REPAIR (ps)
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7
+export OR_SEED           = 7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = flow/hooks/final_report_rc.tcl

@@ -1,0 +1,5 @@
+# Sylph-CE
+
+## Test
+
+    make ci
