@@ -15,7 +15,7 @@ module pil_store (
 );
 
   logic [1:0]       write;               // write reaches the store
-  logic [1:0][8:0]  rd_addr;
+  logic [8:0]       rd_addr [2];         // unpacked for Icarus
   logic [1:0][8:0]  addr;                // macro address, bit 8 picks the half
   logic [1:0]       read_a;              // read sampled by a macro at the last edge
   logic [1:0]       half_a;

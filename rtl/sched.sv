@@ -398,7 +398,7 @@ module sched (
       case (seg)
         P1_FIRST: begin
           if (emit_p1 && c1_gend) begin
-            seg <= c1_last ? GAP : P1_HEAD;
+            seg <= seg_t'(c1_last ? GAP : P1_HEAD);
           end
         end
         P1_HEAD: begin
@@ -422,7 +422,7 @@ module sched (
         end
         P2_TAIL: begin
           if (emit_p2 && c2_gend) begin
-            seg     <= p1_done ? P2_LAST : P1_HEAD;
+            seg     <= seg_t'(p1_done ? P2_LAST : P1_HEAD);
             seg_cnt <= 5'd0;
           end
         end

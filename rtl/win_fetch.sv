@@ -38,7 +38,7 @@ module win_fetch (
   logic [8:0]       word_lo;
   logic [1:0]       base_lane;
   logic [3:0][8:0]  need_lo;
-  logic [3:0][8:0]  need_hi;
+  logic [8:0]       need_hi [4];         // unpacked for Icarus
 
   assign word_lo   = d_base_g[10:2];
   assign base_lane = d_base_g[1:0];
@@ -77,7 +77,7 @@ module win_fetch (
   // READ REQUESTS
   logic [8:0]       done_word;
   logic [1:0]       word_m3;             // first word mod 3
-  logic [3:0][8:0]  fetch_now;
+  logic [8:0]       fetch_now [4];       // unpacked for Icarus
   logic [3:0][8:0]  fetch_step;          // next word after a grant, formed beside the arbiter
   logic [3:0][1:0]  left_now;
   logic [3:0][1:0]  entry_now;
@@ -252,8 +252,8 @@ module win_fetch (
     assign ret_word[1][24*m +: 24] = {rd_data1[32*m+16 +: 12], rd_data1[32*m +: 12]};
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+  for (genvar p = 0; p < 2; p++) begin : g_cache
+    always_ff @(posedge clk) begin
       for (int e = 0; e < 3; e++) begin
         if (ret_b[1] && dest_b[1] == {2'(2 * p), 2'(e)}) begin
           cur_cache[p][e] <= ret_word[1];
@@ -346,7 +346,7 @@ module win_fetch (
       prev_sel   <= '0;
       target_sel <= '0;
       for (int t = 0; t < 5; t++) begin
-        cur_sel[t][12 * p_pass + cur_pos[t]] <= p_pass || p_zero != 3'(t);
+        cur_sel[t] <= 24'(p_pass || p_zero != 3'(t)) << (12 * p_pass + cur_pos[t]);
       end
       if (p_pass) begin
         mid_sel[8 + cur_pos[5]] <= 1'b1;
@@ -360,28 +360,28 @@ module win_fetch (
   end
 
   // WINDOW ASSEMBLY
-  logic [1:0][11:0][23:0] cur_pilot;     // [pass][place]
-  logic [1:0][7:0][23:0]  prev_pilot;
+  logic [11:0][23:0]      cur_pilot [2]; // [pass][place]
+  logic [7:0][23:0]       prev_pilot [2];
   logic [7:0][23:0]       window;
   logic [23:0]            target;
 
+  // An entry holds four places in lane order, so a pass's places share the cache's bit layout.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < 12; i++) begin
-        cur_pilot[p][i] = cur_cache[p][i / 4][24 * (i % 4) +: 24];
-      end
-      for (int i = 0; i < 8; i++) begin
-        prev_pilot[p][i] = prev_cache[p][i / 4][24 * (i % 4) +: 24];
-      end
+      cur_pilot[p]  = cur_cache[p];
+      prev_pilot[p] = prev_cache[p];
     end
   end
 
   always_comb begin
+    logic [23:0] cur_row;
+    logic [15:0] prev_row;
     window = '0;
     target = '0;
     for (int t = 0; t < 5; t++) begin
+      cur_row = cur_sel[t];
       for (int i = 0; i < 24; i++) begin
-        window[t] = window[t] | (cur_pilot[i / 12][i % 12] & {24{cur_sel[t][i]}});
+        window[t] = window[t] | (cur_pilot[i / 12][i % 12] & {24{cur_row[i]}});
       end
     end
     for (int i = 0; i < 8; i++) begin
@@ -391,8 +391,9 @@ module win_fetch (
       window[5] = window[5] | (cur_pilot[1][i] & {24{mid_sel[8 + i]}});
     end
     for (int t = 6; t < 8; t++) begin
+      prev_row = prev_sel[t];
       for (int i = 0; i < 16; i++) begin
-        window[t] = window[t] | (prev_pilot[i / 8][i % 8] & {24{prev_sel[t][i]}});
+        window[t] = window[t] | (prev_pilot[i / 8][i % 8] & {24{prev_row[i]}});
       end
     end
     for (int i = 0; i < 12; i++) begin
@@ -495,8 +496,8 @@ module win_fetch (
   // cache contents against the words each assembled item needs
   logic [1:0][8:0]          tag_a;
   logic [1:0][8:0]          tag_b;
-  logic [3:0][3:0][9:0]     cache_tag;   // {store, word}
-  logic [3:0][3:0]          cache_ok;
+  logic [15:0][9:0]         cache_tag;   // {store, word} at {reader, entry}
+  logic [15:0]              cache_ok;
   logic [DELAY:1][13:0]     chk;         // {pass, cur store, prev enable, base}
 
   always_ff @(posedge clk) begin
@@ -524,13 +525,13 @@ module win_fetch (
     end else begin
       for (int r = 0; r < 4; r++) begin
         if (restart[r / 2]) begin
-          cache_ok[r] <= 4'b0000;
+          cache_ok[4 * r +: 4] <= 4'b0000;
         end
       end
       for (int k = 0; k < 2; k++) begin
         if (ret_b[k]) begin
-          cache_ok[dest_b[k][3:2]][dest_b[k][1:0]]  <= 1'b1;
-          cache_tag[dest_b[k][3:2]][dest_b[k][1:0]] <= {1'(k), tag_b[k]};
+          cache_ok[dest_b[k]]  <= 1'b1;
+          cache_tag[dest_b[k]] <= {1'(k), tag_b[k]};
         end
       end
     end
@@ -559,8 +560,8 @@ module win_fetch (
             w = lo + 9'(i);
             place = kind == 0 ? 2'(w % 9'd3) : {1'b0, w[0]};
             if (w <= hi) begin
-              assert (cache_ok[2 * pass + kind][place]
-                      && cache_tag[2 * pass + kind][place] == {chk[DELAY][12] ^ 1'(kind), w})
+              assert (cache_ok[{pass, 1'(kind), place}]
+                      && cache_tag[{pass, 1'(kind), place}] == {chk[DELAY][12] ^ 1'(kind), w})
                 else $error("win_fetch: pass %0d window at %0d misses word %0d", pass + 1, base, w);
             end
           end
