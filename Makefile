@@ -34,7 +34,7 @@ SYNTH_INPUTS      = design.json $(RTL) flow/config.mk flow/synth.tcl constraints
 FLOORPLAN_INPUTS  = flow/floorplan/outline.py flow/floorplan/macros.tcl flow/floorplan/pins.tcl flow/floorplan/pdn.tcl \
                     flow/scan/swap.tcl
 GLOBALPLACE_INPUTS = flow/hooks/global_place.tcl flow/scan/stitch.tcl flow/hooks/placed_check.tcl
-PLACE_INPUTS      =
+PLACE_INPUTS      = flow/hooks/place_repair.tcl
 CTS_INPUTS        = flow/hooks/cts_repair.tcl
 GRT_INPUTS        =
 ROUTE_INPUTS      =
@@ -83,7 +83,7 @@ verdict = mkdir -p $(dir $(2)); signoff run $(CONFIG) $(1) -j $(NUM_CORES) --out
 
 .PHONY: lint-signoff early signoff
 lint-signoff:
-	$(call verdict,--only lock$(,)design$(,)bench,$(BUILD)/ci/signoff)
+	$(call verdict,--only lock$(,)design$(,)bench$(,)mutants$(,)coverage,$(BUILD)/ci/signoff)
 
 early: globalplace
 	$(call verdict,--early $(PLACED),$(BUILD)/ci/early)
@@ -125,3 +125,9 @@ ci: model-tests cases lint-signoff globalplace early floorplan-check
 .PHONY: clean
 clean:
 	rm -rf $(WORK) $(BUILD)/ci
+
+# PICTURE
+# The committed layout picture is drawn from the placed database.
+.PHONY: picture
+picture: place
+	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png

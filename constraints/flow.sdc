@@ -51,7 +51,9 @@ for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_out [get_ports scan_out\[$chain\]]
 }
 
-set_input_delay {*}$core_outside -max 330 [get_ports scan_en]
+# scan_en settles a whole shift period before the first shift edge. The flow times it from the
+# clock edge only to size its tree to the gates, scan flops and scan port gates.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 330 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
@@ -68,6 +70,10 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[23]}]
 set_max_delay -ignore_clock_latency 941 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 # scan_en changes only between shift bursts, so it has no hold check into cfg_clk.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
+# Through a shift scan_en holds the scan output gates open, so its own path through them to the
+# scan outputs never switches while the outputs are sampled.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # CROSSINGS
 # The register port is the only crossing. Request and acknowledge pass two-flop synchronizers,

@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
 set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
+# The scan port gates are open for the whole shift, as the flops' enables are.
+set_case_analysis 1 [get_pins {scan_in_gate_*/B scan_out_gate_*/B}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

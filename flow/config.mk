@@ -49,6 +49,7 @@ export POST_FLOORPLAN_TCL  = flow/scan/swap.tcl
 # The pins are placed with the floorplan, so the placement without them is skipped and the chains
 # are stitched after the full global placement.
 export POST_GLOBAL_PLACE_TCL = flow/hooks/global_place.tcl
+export POST_RESIZE_TCL       = flow/hooks/place_repair.tcl
 
 # CLOCK TREE
 # Port budgets follow the built tree, so repair runs only after the SDC has been read again.
