@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per flow run that decided something. Timing is at SS with the flow's SDC, 5% derates and
+28 ps setup uncertainty, read with OpenSTA on the stage's database. Hold, overflow and DRC are
+filled in once the stage that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First synthesis
+     - 7e90ecf
+     - synthesis
+     - +0.2 (no wires)
+     - 0
+     - 
+     - 
+     - 
+     - 7,810
+     - 01-first-synthesis.rst
+   * - Placement A
+     - 7e90ecf
+     - detailed placement
+     - -170 (scan_en)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 02-first-placement.rst
+   * - Placement B
+     - 7e90ecf
+     - detailed placement
+     - -73.1
+     - -5,473
+     - 
+     - 
+     - 
+     - 
+     - 02-first-placement.rst
+   * - Placement C
+     - 3772eab
+     - detailed placement
+     - -37.2
+     - -235
+     - 
+     - 
+     - 
+     - 8,828
+     - 02-first-placement.rst
