@@ -21,7 +21,7 @@ reading of the plan and the requirements.
        resident 273-RB symbols need 1,230 words against 1,024.
      - Store tags (port, symbol count, written since reset). Reach-back only when the other store
        holds the same port's previous symbol, zero otherwise. doc/interface.rst publishes the order.
-     - Bench run ``ports`` and model tests of the reach-back rule.
+     - Bench run ``ports`` and model tests of the reach-back rule. Passes (bench at commit 26a1354, 339 model tests).
    * - DR-02
      - serious
      - A credit sent at the no-overtaking point lets the next 273-RB symbol arrive 1,600 cycles
@@ -29,14 +29,14 @@ reading of the plan and the requirements.
      - The neighbor starts with one credit. Later credits are sent by the schedule so that the next
        first pilot lands as the lanes come free, and never before the store can be rewritten.
      - Bench run ``full_load`` (latency on every symbol) and the model's overtaking check over all
-       allocation sizes.
+       allocation sizes. Passes: worst latency 407 cycles, least overtaking margin 2 cycles.
    * - DR-03
      - serious
      - Nothing fills the winner resolution after the last group's pass 1, so 273 RBs take 36.06
        cycles per RB and a one-group symbol 37.
      - Pass-2 items of the previous group are held back to fill the winner resolution of every
        group. Short allocations are split into at least two groups from four RBs on.
-     - ``FIGURE rb_cycles`` of ``full_load`` against 36, and run ``edges`` for short allocations.
+     - ``FIGURE rb_cycles`` of ``full_load`` against 36, and run ``edges`` for short allocations. Passes: 36.0 cycles per RB.
    * - DR-04
      - serious
      - A core reset lets ``reg_ack`` rise with reset read data, a request during a cfg reset is still
@@ -44,77 +44,77 @@ reading of the plan and the requirements.
      - Every ``reg_`` pin registered in ``cfg_clk`` flops cleared by ``cfg_rst_n``, ``reg_ack`` and
        ``reg_rdata`` from ``cfg_clk`` flops, read-data holding register without reset, minimum
        core reset of at least three ``cfg_clk`` periods.
-     - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``, and the crossing check of sign-off.
+     - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``, and the crossing check of sign-off. Bench runs pass. The crossing check needs the routed netlist and has not run yet.
    * - DR-05
      - serious
      - A coefficient write meets the one-per-cycle coefficient read of a starting burst, and an
        active-set write between the passes makes ``est_win`` name an unused set.
      - Held writes commit only with the engine drained, credits are held back meanwhile, and the
        active set is latched at each symbol's first pilot.
-     - Bench run ``regs`` (writes during a 273-RB symbol).
+     - Bench run ``regs`` (writes during a 273-RB symbol). Passes.
    * - DR-06
      - serious
      - A 16-RB group of full-scale errors passes ``2^32`` and a wrapped sum lets the poor candidate
        win.
      - Saturating 32-bit group sums, the 16-bit clip before squaring, lowest index wins ties.
-     - Bench run ``ties`` and the model's saturation test.
+     - Bench run ``ties`` and the model's saturation test. Passes.
    * - DR-07
      - serious
      - A 20-cycle gap in a burst makes the first prediction read stale store words with no flag.
      - ``pil_valid`` must stay high through the burst. A gap stores zero, sets the sticky status bit
        and ``est_flag`` of the groups it reaches, and the schedule keeps its timing.
-     - Bench run ``proto`` (gap at RB 0 and mid-burst).
+     - Bench run ``proto`` (gap at RB 0 and mid-burst). Passes.
    * - DR-08
      - serious
      - After a core reset alone the block cannot know how many credits the neighbor holds.
      - The neighbor's counter is reset by ``core_rst_n`` and starts at one. Pilots without a credit
        are dropped and counted.
-     - Bench runs ``reset_core`` and ``proto``.
+     - Bench runs ``reset_core`` and ``proto``. Passes.
    * - DR-09
      - serious
      - From a random start state a coarse gate whose registered enable starts at 0 never opens
        during reset, so ``est_valid`` can stay high after it.
      - Every coarse gate enable is forced on while ``core_rst_n`` is low.
-     - Four-state reset simulation and sign-off's netlist simulations from random starts.
+     - Four-state reset simulation and sign-off's netlist simulations from random starts. Four-state run passes and fails with the force removed. Netlist runs not done yet.
    * - DR-10
      - serious
      - One feed point per bump gives 2.7% drop at 1.6 W/mm2, and the SRAM row and lanes reach
        2.9 to 4% against 2.5%.
      - Bump map with 16 um pads feeding every M9 strap crossing under them, wide M8 and M9 straps
        over the SRAMs and lanes, drop reported by region.
-     - Sign-off ``ir`` at full-load activity with the sources generated from the bump map.
+     - Sign-off ``ir`` at full-load activity with the sources generated from the bump map. Not run yet: needs the routed design.
    * - DR-11
      - serious
      - A one-cycle Booth multiply and accumulate needs about two thirds of the lane cells in SLVT,
        about 40% of all cells against 35%.
      - Registered products, so the one-cycle loop is only the complex accumulate. The latency
        budget carries the added stage.
-     - Placed timing at SS and the SLVT share script.
+     - Placed timing at SS and the SLVT share script. Placed WNS -37 ps with 15.9% SLVT. Routed timing not run yet.
    * - DR-12
      - minor
      - The outline used the SRAMs' Liberty area and plain flops.
      - Outline from LEF footprints with scan flops, recomputed at first synthesis and fixed at RTL
        freeze.
-     - The outline script and the floorplan check on the placed design.
+     - The outline script and the floorplan check on the placed design. Outline 54.1% at floorplan, floorplan check passes.
    * - DR-13
      - minor
      - With ``scan_en`` held in the flow's SDC, shift hold on gated registers is never repaired.
      - The flow's SDC leaves ``scan_en`` free, only the sign-off modes hold it.
-     - Sign-off hold in ``shift`` mode at FF.
+     - Sign-off hold in ``shift`` mode at FF. Not run yet: needs the routed design.
    * - R2-1
      - serious
      - The shift mode held ``scan_en`` at 1 on the clock gates' test pins, so OpenSTA passed no
        clock to the gated scan flops and their shift paths went unchecked in every mode.
      - The shift SDC applies the case value on the scan flops' enable pins and leaves the gates'
        test pins free.
-     - Sign-off setup and hold in ``shift`` mode at SS and FF.
+     - Sign-off setup and hold in ``shift`` mode at SS and FF. Not run yet: needs the routed design.
    * - R2-2
      - serious
      - A store tag without RB range or error state lets reach-back use stale or shifted pilots
        after a skipped RB or when the allocation grows.
      - Tags hold first RB, RB count and an error bit. Pilots are stored at their absolute RB, and
        reach-back reads zero outside the stored range or after an errored symbol.
-     - Bench runs ``proto``, ``edges`` and ``ports`` and the model's reach-back tests.
+     - Bench runs ``proto``, ``edges`` and ``ports`` and the model's reach-back tests. Passes.
    * - R2-3
      - serious
      - A request replayed after a core reset samples the master's next address and data and writes
@@ -122,14 +122,14 @@ reading of the plan and the requirements.
      - Address, data and direction captured once per request and held until the core's
        acknowledge falls. ``reg_ack`` is state of the ``cfg_clk`` side, so a replay cannot end the
        next transfer.
-     - Bench run ``reset_core`` and the register unit test.
+     - Bench run ``reset_core`` and the register unit test. Passes, and the bench catches a wrongly captured replay.
    * - R2-4
      - serious
      - After a cfg reset, a held write still waiting in the core acknowledges the next transfer.
      - The core discards a waiting write when it sees the request fall. The cfg side raises a new
        request only once the core's acknowledge has fallen, and the minimum cfg reset is derived
        from that round trip.
-     - Bench run ``reset_cfg`` and the register unit test.
+     - Bench run ``reset_cfg`` and the register unit test. Passes.
    * - R2-5
      - serious
      - A symbol without its first or last mark stops the pilot port until reset, since no credit
@@ -137,10 +137,10 @@ reading of the plan and the requirements.
      - The burst length comes from ``pil_nrb``. A pilot with a credit in hand starts a symbol even
        without its first mark, and the receiver closes by count. The symbol is flagged and returns
        its credit.
-     - Bench run ``proto``.
+     - Bench run ``proto``. Passes.
    * - R2-6
      - serious
      - With two groups the first estimate of a 32-RB symbol leaves near cycle 800.
      - Pass 2 of each group starts as soon as its winner is known, with the last pass-2 items held
        back to cover the next winner. The first group never exceeds 15 RBs.
-     - Bench run ``edges`` (32 RBs) with latency asserted on every symbol.
+     - Bench run ``edges`` (32 RBs) with latency asserted on every symbol. Passes: 32 RBs in three groups, latency under 432 on every symbol.
