@@ -173,8 +173,10 @@ columns only digits 0 to 3 reach them, and we map the sections as follows:
   under 1/16 LSB on average. We fold it into one constant of a quarter LSB, which the exhaustive
   error run below selects (a constant of 0 or a half gives a mean error of -0.29 or +0.21).
 
-The logic is four partial-product bits, four OR gates and a small adder whose two upper bits are
-kept. The choice keeps the zero-coefficient case exact, because ``b = 0`` gives ``s = z = neg_3 = 0``.
+The hardware needs no separate adder for ``c``. The four column-7 bits go into column 7 of the
+partial-product array, and the four nonzero flags, ``neg_3`` and the constant one go into column 6,
+each in its own row. Their carry into column 8 is then exactly ``c``. The choice keeps the
+zero-coefficient case exact, because ``b = 0`` gives ``s = z = neg_3 = 0``.
 
 Error and range
 ~~~~~~~~~~~~~~~
@@ -232,6 +234,10 @@ Timing
 
 The multiplier is one combinational stage between the lane's operand isolation registers and its
 product registers. It has the 941 ps ``core_clk`` period less the register clock-to-Q and setup
-(about 100 ps) and the 28 ps setup uncertainty, about 810 ps at SS. The carry-propagate adder over
-the 16 retained columns must be mapped as a parallel-prefix adder (the flow's Kogge-Stone map),
-because a ripple adder leaves the stage slower than that at SS in LVT.
+(about 100 ps) and the 28 ps setup uncertainty, about 810 ps at SS. The RTL therefore reduces the
+rows (columns 6 to 23, the sign constants folded into the rows) with an explicit carry-save tree of
+full adders to two vectors, and one 18-bit addition then gives ``p`` as bits 2 to 17 of the sum.
+That addition must be mapped as a parallel-prefix adder (the flow's Kogge-Stone map), because a
+ripple adder leaves the stage slower than the budget at SS in LVT. A row is inverted by its
+triplet's top bit ``b[2i+1]`` rather than by ``neg_i``. The two differ only for triplet 111, whose
+row is cleared anyway.

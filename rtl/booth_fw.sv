@@ -9,56 +9,84 @@ module booth_fw (
   logic [12:0] recoded;  // b with b[-1] = 0 below it
   logic [5:0]  one;
   logic [5:0]  two;
-  logic [5:0]  neg;
+  logic [5:3]  neg;
+  logic [3:0]  nonzero;
 
   assign recoded = {b, 1'b0};
 
   for (genvar row = 0; row < 6; row++) begin : g_encoder
     assign one[row] = recoded[2*row+1] ^ recoded[2*row];
     assign two[row] = (recoded[2*row+2] & ~recoded[2*row+1] & ~recoded[2*row]) | (~recoded[2*row+2] & recoded[2*row+1] & recoded[2*row]);
+  end
+
+  for (genvar row = 3; row < 6; row++) begin : g_negate
     assign neg[row] = recoded[2*row+2] & ~(recoded[2*row+1] & recoded[2*row]);
   end
 
-  // RETAINED PARTIAL PRODUCTS
-  logic [4:0]  row0;  // columns 8 to 12
-  logic [6:0]  row1;  // columns 8 to 14
-  logic [8:0]  row2;  // columns 8 to 16
-  logic [10:0] row3;  // columns 8 to 18
-  logic [12:0] row4;  // columns 8 to 20
-  logic [12:0] row5;  // columns 10 to 22
-
-  assign row0 = (({a[11], a[11:8]} & {5{one[0]}}) | (a[11:7] & {5{two[0]}})) ^ {5{neg[0]}};
-  assign row1 = (({a[11], a[11:6]} & {7{one[1]}}) | (a[11:5] & {7{two[1]}})) ^ {7{neg[1]}};
-  assign row2 = (({a[11], a[11:4]} & {9{one[2]}}) | (a[11:3] & {9{two[2]}})) ^ {9{neg[2]}};
-  assign row3 = (({a[11], a[11:2]} & {11{one[3]}}) | (a[11:1] & {11{two[3]}})) ^ {11{neg[3]}};
-  assign row4 = (({a[11], a} & {13{one[4]}}) | ({a, 1'b0} & {13{two[4]}})) ^ {13{neg[4]}};
-  assign row5 = (({a[11], a} & {13{one[5]}}) | ({a, 1'b0} & {13{two[5]}})) ^ {13{neg[5]}};
-
-  // MAJOR TRUNCATED COLUMN
-  logic [3:0] major;  // column 7 bits of rows 0 to 3
-
-  assign major[0] = ((a[7] & one[0]) | (a[6] & two[0])) ^ neg[0];
-  assign major[1] = ((a[5] & one[1]) | (a[4] & two[1])) ^ neg[1];
-  assign major[2] = ((a[3] & one[2]) | (a[2] & two[2])) ^ neg[2];
-  assign major[3] = ((a[1] & one[3]) | (a[0] & two[3])) ^ neg[3];
-
-  // TRUNCATION CORRECTION
-  logic [3:0] nonzero;
-  logic [3:0] estimate;  // quarters of the column 8 weight
-
   assign nonzero = one[3:0] | two[3:0];
-  assign estimate = {2'd0, major[0], 1'b0} + {2'd0, major[1], 1'b0} + {2'd0, major[2], 1'b0} + {2'd0, major[3], 1'b0} + {3'd0, nonzero[0]} + {3'd0, nonzero[1]} + {3'd0, nonzero[2]} + {3'd0, nonzero[3]} + {3'd0, neg[3]} + 4'd1;
 
-  // SUM OF RETAINED COLUMNS
-  // 16'hAAB0 holds the constant ones that replace every row's sign extension.
-  assign p = {11'd0, ~row0[4], row0[3:0]}
-           + {9'd0, ~row1[6], row1[5:0]}
-           + {7'd0, ~row2[8], row2[7:0]}
-           + {5'd0, ~row3[10], row3[9:0]}
-           + {3'd0, ~row4[12], row4[11:0]}
-           + {1'b0, ~row5[12], row5[11:0], 2'b00}
-           + {13'd0, neg[5], 1'b0, neg[4]}
-           + 16'hAAB0
-           + {12'd0, estimate >> 2};
+  // PARTIAL PRODUCTS
+  // A row is inverted by the top bit of its triplet instead of by neg_i. The two differ only for
+  // triplet 111, whose row the select clears anyway, and the inversion no longer waits for the
+  // encoder.
+  logic [13:0] flipped [6];  // {a[11], a, a[-1]} of each row, inverted
+  logic [12:0] pp [6];
+
+  for (genvar row = 0; row < 6; row++) begin : g_select
+    assign flipped[row] = {a[11], a, 1'b0} ^ {14{recoded[2*row+2]}};
+    assign pp[row] = (flipped[row][13:1] & {13{one[row]}}) | (flipped[row][12:0] & {13{two[row]}});
+  end
+
+  // ROWS, COLUMNS 6 TO 23
+  // Row 0 ends in s, s, ~s and every other row in 1, ~s. Their sum equals the inverted sign bits
+  // plus 16'hAAB0, so no separate constant row is needed. Column 7 holds the major bits and column
+  // 6 the nonzero flags, neg_3 and a one, so the carry out of these two columns is exactly the
+  // truncation correction.
+  logic [17:0] row0;
+  logic [17:0] row1;
+  logic [17:0] row2;
+  logic [17:0] row3;
+  logic [17:0] row4;
+  logic [17:0] row5;
+  logic [17:0] extra;  // neg_5, the seventh bit of column 10
+
+  assign row0 = {9'd0, ~pp[0][12], pp[0][12], pp[0][12], pp[0][11:7], nonzero[0]};
+  assign row1 = {8'd0, 1'b1, ~pp[1][12], pp[1][11:5], nonzero[1]};
+  assign row2 = {6'd0, 1'b1, ~pp[2][12], pp[2][11:3], nonzero[2]};
+  assign row3 = {4'd0, 1'b1, ~pp[3][12], pp[3][11:1], nonzero[3]};
+  assign row4 = {2'd0, 1'b1, ~pp[4][12], pp[4][11:0], 1'b0, neg[3]};
+  assign row5 = {1'b1, ~pp[5][12], pp[5][11:0], 1'b0, neg[4], 1'b0, 1'b1};
+  assign extra = {13'd0, neg[5], 4'd0};
+
+  // CARRY-SAVE TREE
+  // Each step is a row of full adders with its carries moved up one column. neg_5 comes early
+  // from the encoder and joins in the last step.
+  function automatic logic [35:0] compress(input logic [17:0] x, input logic [17:0] y, input logic [17:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  logic [17:0] sum1;
+  logic [17:0] carry1;
+  logic [17:0] sum2;
+  logic [17:0] carry2;
+  logic [17:0] sum3;
+  logic [17:0] carry3;
+  logic [17:0] sum4;
+  logic [17:0] carry4;
+  logic [17:0] sum5;
+  logic [17:0] carry5;
+
+  assign {carry1, sum1} = compress(row0, row1, row2);
+  assign {carry2, sum2} = compress(row3, row4, row5);
+  assign {carry3, sum3} = compress(sum1, carry1, sum2);
+  assign {carry4, sum4} = compress(sum3, carry3, carry2);
+  assign {carry5, sum5} = compress(sum4, carry4, extra);
+
+  // FINAL ADDER
+  // Columns 6 and 7 only pass their carry on to column 8.
+  logic [17:0] total;
+
+  assign total = sum5 + carry5;
+  assign p = 16'(total >> 2);
 
 endmodule
