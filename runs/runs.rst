@@ -58,3 +58,13 @@ filled in once the stage that measures them has run.
      - 
      - 8,828
      - 02-first-placement.rst
+   * - Clock-tree probe
+     - 3772eab
+     - clock tree (stock, stopped in repair)
+     - -495.7
+     - -34,161
+     - 
+     - 
+     - 
+     - 
+     - 04-clock-tree-probe.rst
