@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS  = flow/floorplan/outline.py flow/floorplan/macros.tcl flow/flo
                     flow/scan/swap.tcl
 GLOBALPLACE_INPUTS = flow/hooks/global_place.tcl flow/scan/stitch.tcl flow/hooks/placed_check.tcl
 PLACE_INPUTS      = flow/hooks/place_repair.tcl
-CTS_INPUTS        = flow/hooks/cts_repair.tcl
+CTS_INPUTS        = flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl
 GRT_INPUTS        =
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/hooks/final_report_rc.tcl
@@ -120,7 +120,7 @@ cases:
 floorplan-check: globalplace
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED) flow/config.mk
 
-ci: model-tests cases lint-signoff globalplace early floorplan-check
+ci: model-tests cases lint-signoff globalplace early floorplan-check power-check
 
 .PHONY: clean
 clean:

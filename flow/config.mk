@@ -52,6 +52,9 @@ export POST_GLOBAL_PLACE_TCL = flow/hooks/global_place.tcl
 export POST_RESIZE_TCL       = flow/hooks/place_repair.tcl
 
 # CLOCK TREE
+# Strong LVT buffers keep the tree shallow.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = flow/hooks/cts_prepare.tcl
 # Port budgets follow the built tree, so repair runs only after the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/hooks/cts_repair.tcl

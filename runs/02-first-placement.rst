@@ -76,4 +76,49 @@ positions, facing and channels of 12.01 um, pin sides, routing layers, 24 chains
 78 flops, each in one clock domain). ``signoff run --early`` on the globally placed database gives
 SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing.
 
+Run D: carry-save Booth rows
+----------------------------
+
+The Booth row sum was rewritten as an explicit carry-save tree with the correction entering as
+bits of columns 6 and 7 (commit 52dfd3b, proved equal to the old multiplier over all 2^24 pairs).
+The flow reran from synthesis with nothing else changed::
+
+    worst slack max -4.32
+    tns max -9.00
+    g_lane[5].u_lane.prod_rr[14]$_DFFE_PP_/D  884.68  889.00   -4.32 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run C
+     - Run D
+   * - WNS at SS (ps)
+     - -37.2
+     - -4.3
+   * - TNS (ps)
+     - -235
+     - -9.0
+   * - Failing endpoints
+     - 47
+     - 3
+   * - Cells after synthesis (logic cells)
+     - 58,455
+     - 56,466 (51,546)
+   * - Cells placed, no taps
+     - 62,435
+     - 55,398
+   * - SLVT share
+     - 15.9%
+     - 11.7%
+   * - Standard-cell area (um2)
+     - 8,828
+     - 8,219
+   * - Die (um)
+     - 226.368 x 141.480
+     - 225.072 x 140.670
+
+Placement repair now needed only 17 resizes. The floorplan check passes all 194 rules (54.0% at
+floorplan, aspect 1.600, chains of 387 to 388 and 78 flops).
+
 What was not run: clock tree, routing, hold, power and drop. The timing above has ideal clocks.

@@ -58,6 +58,16 @@ filled in once the stage that measures them has run.
      - 
      - 8,828
      - 02-first-placement.rst
+   * - Placement D
+     - 52dfd3b
+     - detailed placement
+     - -4.3
+     - -9.0
+     - 
+     - 
+     - 
+     - 8,219
+     - 02-first-placement.rst
    * - Clock-tree probe
      - 3772eab
      - clock tree (stock, stopped in repair)

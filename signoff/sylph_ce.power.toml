@@ -37,26 +37,26 @@ sources.VDD = [
 sources.VSS = [
   ["M9", 30.356, 37.500],
   ["M9", 30.356, 87.500],
-  ["M9", 30.356, 134.415],
+  ["M9", 30.356, 134.010],
   ["M9", 38.996, 37.500],
   ["M9", 38.996, 87.500],
-  ["M9", 38.996, 134.415],
+  ["M9", 38.996, 134.010],
   ["M9", 82.196, 37.500],
   ["M9", 82.196, 87.500],
-  ["M9", 82.196, 134.415],
+  ["M9", 82.196, 134.010],
   ["M9", 90.836, 37.500],
   ["M9", 90.836, 87.500],
-  ["M9", 90.836, 134.415],
+  ["M9", 90.836, 134.010],
   ["M9", 134.036, 37.500],
   ["M9", 134.036, 87.500],
-  ["M9", 134.036, 134.415],
+  ["M9", 134.036, 134.010],
   ["M9", 142.676, 37.500],
   ["M9", 142.676, 87.500],
-  ["M9", 142.676, 134.415],
+  ["M9", 142.676, 134.010],
   ["M9", 185.876, 37.500],
   ["M9", 185.876, 87.500],
-  ["M9", 185.876, 134.415],
+  ["M9", 185.876, 134.010],
   ["M9", 194.516, 37.500],
   ["M9", 194.516, 87.500],
-  ["M9", 194.516, 134.415],
+  ["M9", 194.516, 134.010],
 ]

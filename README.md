@@ -22,7 +22,7 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), the revie
 ## Status
 
 The design is placed, not routed, and not signed off. The RTL, the model and the testbench are
-complete and pass. Placed timing at SS is within 4% of the period. Clock tree, routing, GDS, the
+complete and pass. Placed timing at SS with ideal clocks misses by 4.3 ps. A first clock-tree trial (runs/04-clock-tree-probe.rst) showed the coarse gates' enables 420 ps late against the gates' early clock, which the next changes address. Clock tree, routing, GDS, the
 hand-off views and a whole sign-off run are open.
 
 | Target | Limit | Measured | Run |
@@ -30,13 +30,13 @@ hand-off views and a whole sign-off run are open.
 | Cycles per RB x lanes | at most 288 | 36.0 x 8 = 288 | bench `full_load`, commit 26a1354, runs/03-verification.rst |
 | First-estimate latency | at most 3,072/8 + 48 = 432 cycles | 407 worst over every symbol of every run | bench, all runs, commit 26a1354 |
 | Bench, mutants, coverage | sign-off bars | pass: mutants 28 of 30 and 18 of 20, lines 100%, branches 99.4% | `signoff --only mutants,coverage`, runs/03-verification.rst |
-| Setup slack at SS, placed | within about 5% of 941 ps | -37.2 ps WNS, -235 ps TNS, 47 endpoints | runs/02-first-placement.rst |
-| Utilization at floorplan | 54% | 54.1% | runs/02-first-placement.rst |
-| Outline aspect | 1.6:1 | 1.600 (226.4 x 141.5 um die) | runs/02-first-placement.rst |
-| SLVT share of cells | at most 35% | 15.9% placed | runs/02-first-placement.rst |
+| Setup slack at SS, placed | within about 5% of 941 ps | -4.3 ps WNS, -9.0 ps TNS, 3 endpoints (ideal clocks) | runs/02-first-placement.rst, run D |
+| Utilization at floorplan | 54% | 54.0% | runs/02-first-placement.rst, run D |
+| Outline aspect | 1.6:1 | 1.600 (225.1 x 140.7 um die) | runs/02-first-placement.rst, run D |
+| SLVT share of cells | at most 35% | 11.7% placed | runs/02-first-placement.rst, run D |
 | Flops behind clock gates | at least 92% | 95.0% at synthesis | runs/01-first-synthesis.rst |
-| Cells | about 48,000 planned | 53,552 logic cells (58,513 in all) | runs/01-first-synthesis.rst |
-| Scan chains | under about 400 flops, one domain | 23 of 387 to 388 (core_clk), 1 of 78 (cfg_clk) | runs/02-first-placement.rst |
+| Cells | about 48,000 planned | 51,546 logic cells (56,466 in all) | runs/02-first-placement.rst, run D |
+| Scan chains | under about 400 flops, one domain | 23 of 387 to 388 (core_clk), 1 of 78 (cfg_clk) | runs/02-first-placement.rst, run D |
 | Static IR drop | at most 2.5% per rail | not measured yet | open |
 | Idle and fifth-load power | 15% and 35% of full load | not measured yet | open |
 | Hold at FF, routed timing, DRC, LVS | sign-off | not run yet | open |
