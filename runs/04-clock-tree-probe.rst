@@ -62,3 +62,31 @@ Fixes that follow
 
 Figures before the fixes: setup WNS -495.7 ps, TNS -34,161 ps with propagated clocks at SS. Hold,
 routing, overflow and DRC were not reached.
+
+Second trial
+------------
+
+Fix 2 went into the flow (flow/hooks/cts_prepare.tcl and cts_repair.tcl, ``CTS_BUF_LIST``). A
+second probe ran it on a placement whose netlist also carried a trial version of fix 1 (one enable
+flop per gate, not yet moved onto the gate's clock). That RTL was withdrawn afterwards and is not in
+the repository, so these figures describe the tree settings only::
+
+    [INFO FLW-0602] Took 7 SRAM clock pins off the clock tree.
+    worst slack max -167.85
+     576.53 source latency u_gate_ing_en.en$_DFF_P_/CLK ^
+    -129.22 target latency u_gate_ing.u_icg/CLK ^
+     387.20  680.03 latency
+             292.83 skew
+    worst slack min -129.10
+
+Insertion at the registers fell from about 640 ps to 384 to 680 ps, and the skew between gated and
+free branches is still about 230 to 290 ps.
+
+The trial of fix 1 showed its costs. With the reset force registered, the output unit's pin
+registers can no longer be reset by the first reset edge, which the interface note requires, so
+the output unit had to move to the free clock and its gate went away. The registered force also
+cannot open the gates in a one-edge reset, and the path from ``core_rst_n`` into the enable flop
+stays about 40 ps short once that flop is clocked early. A better form, to be tried next, resets
+the schedule's enable registers to 1 so that the pin leaves the enable path altogether, with the
+interface note's reset rule restated for the third reset edge. The skew between gated and free
+branches needs the gated branches balanced as well.

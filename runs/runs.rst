@@ -78,3 +78,13 @@ filled in once the stage that measures them has run.
      - 
      - 
      - 04-clock-tree-probe.rst
+   * - Clock-tree probe 2
+     - trial RTL, withdrawn
+     - clock tree (M5 wires, BUFx12, SRAMs on the register tree), no repair
+     - -167.9
+     - -14,954
+     - -129.1
+     - 
+     - 
+     - 
+     - 04-clock-tree-probe.rst
