@@ -318,7 +318,10 @@ The outline is a rectangle of aspect 1.6:1 with the long axis west to east, size
 utilization of standard cells (scan flip-flops included), taps and the macros' LEF footprints.
 The estimate before synthesis was 48,000 cells of about 0.11 um2 (5,300 um2) and 7,725 um2 of
 SRAM footprint, a core of about 24,100 um2 or 196 x 123 um. The outline is recomputed from the
-synthesized netlist and fixed at RTL freeze.
+synthesized netlist by flow/floorplan/outline.py and fixed at RTL freeze. The trial netlist (56,466
+cells, 8,982 flip-flops counted at their scan size, runs/02-first-placement.rst) gives a core of
+218.2 x 136.4 um inside a die of 225.1 x 140.7 um. The margins of 3.456 um west and east and
+2.16 um south and north are the smallest that keep the core on the row and track grid.
 
 - The seven SRAMs stand upright along the south edge, flush with the core edge. From the west: the
   two pilot stores as facing pairs with a channel of about 12 um between their pins, then the
