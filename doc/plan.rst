@@ -309,7 +309,12 @@ The power runs are defined by the testbench:
 - idle: clocks running, no pilots.
 
 Idle standard-cell power must stay under 15% and fifth-load power under 35% of full load. In the
-fifth-load run no multiplier operand of an idle lane toggles.
+fifth-load run no multiplier operand of an idle lane toggles, which means that a lane's operand
+registers change only at edges where the lane holds an item, over the whole run. The gating share
+counts the flip-flops of both clocks whose clock is reached through at least one clock gate, tracing
+through buffers and inverters to the port. SLVT cells may be at most 35% of the standard cells,
+counted without taps, fill and decap. scripts/gating_share.py, scripts/vt_share.py and
+scripts/operand_isolation.py measure these three.
 
 Floorplan
 ---------
