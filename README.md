@@ -33,8 +33,9 @@ hand-off views and a whole sign-off run are open.
 | Setup slack at SS, placed | within about 5% of 941 ps | -4.3 ps WNS, -9.0 ps TNS, 3 endpoints (ideal clocks) | runs/02-first-placement.rst, run D |
 | Utilization at floorplan | 54% | 54.0% | runs/02-first-placement.rst, run D |
 | Outline aspect | 1.6:1 | 1.600 (225.1 x 140.7 um die) | runs/02-first-placement.rst, run D |
-| SLVT share of cells | at most 35% | 11.7% placed | runs/02-first-placement.rst, run D |
-| Flops behind clock gates | at least 92% | 95.0% at synthesis | runs/01-first-synthesis.rst |
+| SLVT share of cells | at most 35% | 11.7% placed | scripts/vt_share.py on placement D |
+| Flops behind clock gates | at least 92% | 95.0% of 8,982, placed | scripts/gating_share.py on placement D |
+| Operand isolation | no operand toggle in an idle lane, fifth load | 0 changes in 120,672 idle lane cycles (RTL simulation) | scripts/operand_isolation.py, commit dd36738 |
 | Cells | about 48,000 planned | 51,546 logic cells (56,466 in all) | runs/02-first-placement.rst, run D |
 | Scan chains | under about 400 flops, one domain | 23 of 387 to 388 (core_clk), 1 of 78 (cfg_clk) | runs/02-first-placement.rst, run D |
 | Static IR drop | at most 2.5% per rail | not measured yet | open |
