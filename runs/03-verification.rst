@@ -76,10 +76,19 @@ Own checks
    * - tests/xreset/run.sh, four-state reset (Icarus)
      - 7 passed
      - clock-gate enables not forced on in reset (with a strict gate model)
+   * - scripts/scan_shift.sh, shift through every chain of the placed netlist (Icarus)
+     - 24 of 24 chains, lengths as traced
+     - swapped, cut, shortened and inverted chains
+   * - scripts/gating_share.py, scripts/vt_share.py on the placed database
+     - 95.0% gated, 11.7% SLVT
+     - two lanes moved to the free clock, every RVT cell made SLVT
+   * - scripts/operand_isolation.py on the fifth-load RTL simulation
+     - no operand change in 120,672 idle lane cycles
+     - a toggle edited into the VCD, and a lane whose operands follow the broadcast word
    * - python3 -m pytest tests/model
      - 339 passed
      - a changed flag rule, a disabled credit check, a wrong clamp
 
 The kit's clock-gate model turns an unknown enable into a clock edge, so it cannot show the DR-09
-fault. The four-state run therefore also uses a strict model of the same cell. Gate-level runs and
-the scan shift simulation have not been run yet.
+fault. The four-state run therefore also uses a strict model of the same cell. Gate-level runs of the
+sign-off bench have not been run yet.

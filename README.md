@@ -38,6 +38,7 @@ hand-off views and a whole sign-off run are open.
 | Operand isolation | no operand toggle in an idle lane, fifth load | 0 changes in 120,672 idle lane cycles (RTL simulation) | scripts/operand_isolation.py, commit dd36738 |
 | Cells | about 48,000 planned | 51,546 logic cells (56,466 in all) | runs/02-first-placement.rst, run D |
 | Scan chains | under about 400 flops, one domain | 23 of 387 to 388 (core_clk), 1 of 78 (cfg_clk) | runs/02-first-placement.rst, run D |
+| Scan shift through every chain | every chain shifts | 24 of 24 on the placed netlist | scripts/scan_shift.sh on placement D |
 | Static IR drop | at most 2.5% per rail | not measured yet | open |
 | Idle and fifth-load power | 15% and 35% of full load | not measured yet | open |
 | Hold at FF, routed timing, DRC, LVS | sign-off | not run yet | open |
