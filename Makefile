@@ -131,3 +131,9 @@ clean:
 .PHONY: picture
 picture: place
 	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png
+
+# PIN ORDER
+# The published pin order for the neighbors, from the placed database.
+.PHONY: pin-order
+pin-order: place
+	openroad -python -no_splash -exit scripts/pin_order.py $(RESULTS)/3_place.odb runs/pin_order.txt

@@ -57,6 +57,8 @@ drop limit of 2.5% per rail is the block's own share, and the chip's grid adds i
 Pin order
 ---------
 
-The published pin order for the neighbors is written by the floorplan script and listed in
-runs/ with each placed run: ``pil_*`` and ``crd_valid`` on the west edge, ``est_*`` on the east
-edge, all other ports on the north edge, none on the south edge.
+The floorplan script places ``pil_*`` and ``crd_valid`` on the west edge, ``est_*`` on the east
+edge and all other ports on the north edge, with none on the south edge, buses together in
+ascending bit order. ``make pin-order`` writes the order with each pin's position and layer to
+runs/pin_order.txt, which is the published list for the neighbors. It follows the placed design
+until RTL freeze fixes the outline.
