@@ -22,8 +22,11 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), the revie
 ## Status
 
 The design is placed, not routed, and not signed off. The RTL, the model and the testbench are
-complete and pass. Placed timing at SS with ideal clocks misses by 4.3 ps. A first clock-tree trial (runs/04-clock-tree-probe.rst) showed the coarse gates' enables 420 ps late against the gates' early clock, which the next changes address. Clock tree, routing, GDS, the
-hand-off views and a whole sign-off run are open.
+complete and pass. Placed timing at SS with ideal clocks misses by 4.3 ps. A first clock-tree trial
+(runs/04-clock-tree-probe.rst) showed the coarse gates' enables 420 ps late against the gates'
+early clock, which the next changes address. Clock tree, routing, GDS, the hand-off views and a
+whole sign-off run are open. The block is one flat level, so the sign-off command's timing will be
+its flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
