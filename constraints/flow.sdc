@@ -72,7 +72,9 @@ set_max_delay -ignore_clock_latency 941 -from [get_ports scan_en] -to [get_clock
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # Through a shift scan_en holds the scan output gates open, so its own path through them to the
-# scan outputs never switches while the outputs are sampled.
+# scan outputs never switches while the outputs are sampled. Both sign-off modes hold this path
+# constant by case analysis (func.sdc on the port, shift.sdc on the gates' enable pins), so the
+# exception exists only for the flow.
 set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # CROSSINGS
