@@ -74,8 +74,12 @@ reading of the plan and the requirements.
      - serious
      - From a random start state a coarse gate whose registered enable starts at 0 never opens
        during reset, so ``est_valid`` can stay high after it.
-     - Every coarse gate enable is forced on while ``core_rst_n`` is low.
-     - Four-state reset simulation and sign-off's netlist simulations from random starts. Four-state run passes and fails with the force removed. Netlist runs not done yet.
+     - Every coarse gate enable is forced on while ``core_rst_n`` is low, by the synchronous reset
+       of the enable registers to 1. The gates open from the second reset edge, and the minimum
+       core reset covers that lead.
+     - Four-state reset simulation (tests/xreset) and sign-off's netlist simulations from random
+       starts. The four-state runs pass at the minimum reset and at two edges, and fail as they
+       must at one edge and without a core reset. Netlist runs: see the first full run.
    * - DR-10
      - serious
      - One feed point per bump gives 2.7% drop at 1.6 W/mm2, and the SRAM row and lanes reach

@@ -343,9 +343,11 @@ Resets
        core sees the request fall, discards a held write that is still waiting, and lowers its
        acknowledge. Pilots and estimates are not affected.
 
-``core_rst_n`` is sampled by the block's flip-flops, so its effect shows from the second edge at
-which it is low. From then on and until it rises, every ``est_`` output and ``crd_valid`` read
-zero. A pilot is accepted from the first edge after ``core_rst_n`` has been sampled high. While
+``core_rst_n`` is sampled by the block's flip-flops. The clock-gate enable registers take it at
+the first edge at which it is low and open every gate; the gated registers take it at the second
+edge. From the output of that second edge on, and until ``core_rst_n`` rises, every ``est_`` output
+and ``crd_valid`` read zero. A reset of one edge leaves the gated registers as they were, which is
+why the minimum below includes the enable lead. A pilot is accepted from the first edge after ``core_rst_n`` has been sampled high. While
 ``core_rst_n`` is low, ``reg_ack`` cannot rise for a new access. While ``cfg_rst_n`` is low,
 ``reg_req`` is ignored. An access may start in the first cycle after either reset ends.
 

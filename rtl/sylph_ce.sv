@@ -51,54 +51,46 @@ module sylph_ce (
   assign scan_out = 24'd0;
 
   // COARSE CLOCK GATES
-  // sched loads the enables one cycle ahead. The reset pin also opens every gate directly, so
-  // gated registers clear at the first reset edge, before the enable flops have seen the reset.
+  // sched loads the enables one cycle ahead. Its enable registers reset to 1, so while core_rst_n
+  // is low every gate is open from the second reset edge on and the gated registers clear there.
+  // The reset pin does not reach the enables: the gates take their enables against the early clock
+  // near the root of the tree, and each enable comes straight from its own register, which the flow
+  // clocks from the gate's own clock net.
   logic             ing_en;
   logic             dp_en;
   logic             err_en;
   logic             est_en;
   logic [LANES-1:0] lane_en;
-  logic             ing_open;
-  logic             dp_open;
-  logic             err_open;
-  logic             est_open;
-  logic [LANES-1:0] lane_open;
   logic             clk_ing;
   logic             clk_dp;
   logic             clk_err;
   logic             clk_est;
   logic [LANES-1:0] clk_lane;
 
-  assign ing_open  = ing_en || !core_rst_n;
-  assign dp_open   = dp_en || !core_rst_n;
-  assign err_open  = err_en || !core_rst_n;
-  assign est_open  = est_en || !core_rst_n;
-  assign lane_open = lane_en | {LANES{!core_rst_n}};
-
   clk_gate u_gate_ing (
     .clk     (core_clk),
-    .en      (ing_open),
+    .en      (ing_en),
     .test_en (scan_en),
     .gclk    (clk_ing)
   );
 
   clk_gate u_gate_dp (
     .clk     (core_clk),
-    .en      (dp_open),
+    .en      (dp_en),
     .test_en (scan_en),
     .gclk    (clk_dp)
   );
 
   clk_gate u_gate_err (
     .clk     (core_clk),
-    .en      (err_open),
+    .en      (err_en),
     .test_en (scan_en),
     .gclk    (clk_err)
   );
 
   clk_gate u_gate_est (
     .clk     (core_clk),
-    .en      (est_open),
+    .en      (est_en),
     .test_en (scan_en),
     .gclk    (clk_est)
   );
@@ -106,7 +98,7 @@ module sylph_ce (
   for (genvar l = 0; l < LANES; l++) begin : g_lane_gate
     clk_gate u_gate_lane (
       .clk     (core_clk),
-      .en      (lane_open[l]),
+      .en      (lane_en[l]),
       .test_en (scan_en),
       .gclk    (clk_lane[l])
     );

@@ -58,11 +58,14 @@ run() {
   fi
 }
 
+# The gates' enable registers take the reset one edge ahead of the gated registers, so two edges
+# are the shortest core reset that clears the block from a random state; one edge must fail.
 run min_reset          kit    pass
 run min_reset_idle_x   kit    pass +idle_x
 run strict_min_reset   strict pass
-run strict_one_edge    strict pass +core_reset=1
-run strict_idle_x      strict pass +core_reset=1 +idle_x
+run strict_two_edge    strict pass +core_reset=2
+run strict_one_edge    strict fail +core_reset=1
+run strict_idle_x      strict pass +core_reset=2 +idle_x
 run no_core_reset      kit    fail +core_reset=0
 run no_cfg_reset       kit    fail +cfg_reset=0
 

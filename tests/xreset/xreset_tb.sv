@@ -175,7 +175,9 @@ module xreset_tb;
     core_edge++;
     if (core_rst_n !== 1'b1) begin
       reset_edges++;
-      if (reset_edges >= 2) begin
+      // The gate enables take the reset at the first edge and the gated registers at the second,
+      // so the outputs read at the third edge are the first that must be zero.
+      if (reset_edges >= 3) begin
         check({crd_valid, est_valid, est_first, est_last, est_port, est_sym, est_rb, est_re, est_i,
                est_q, est_win, est_err, est_flag} === '0,
               "est_ and crd_valid outputs not zero during core reset");
