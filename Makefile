@@ -4,7 +4,7 @@ SHELL       := bash
 
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON    := python3
-NUM_CORES  := 4
+NUM_CORES  := 8
 
 BUILD     := build
 WORK      := $(BUILD)/flow
@@ -31,20 +31,26 @@ KEY_TEXT = $(subst ",,$(subst ',,$(TOOLS) $(ORFS_ARGS)))
 
 # STAGE INPUTS
 SYNTH_INPUTS      = design.json $(RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc
-FLOORPLAN_INPUTS  = flow/floorplan/outline.py flow/floorplan/macros.tcl flow/floorplan/pins.tcl flow/floorplan/pdn.tcl \
+FLOORPLAN_INPUTS  = flow/floorplan/macros.tcl flow/floorplan/pins.tcl flow/floorplan/pdn.tcl \
                     flow/scan/swap.tcl
 GLOBALPLACE_INPUTS = flow/hooks/global_place.tcl flow/scan/stitch.tcl flow/hooks/placed_check.tcl
 PLACE_INPUTS      = flow/hooks/place_repair.tcl
 CTS_INPUTS        = flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl
-GRT_INPUTS        =
-ROUTE_INPUTS      =
+GRT_INPUTS        = flow/route.mk
+ROUTE_INPUTS      = flow/route.mk
 FINAL_INPUTS      = flow/hooks/final_report_rc.tcl
 
-# The outline follows the synthesized netlist, with every flop at its scan size.
+# The frozen outline in flow/config.mk was derived from the synthesized netlist, with every flop at
+# its scan size. 'make outline' derives it again into build/ for comparison.
 LEF      := $(FLOW_HOME)/platforms/asap7/lef
 OUTLINE   = $(PYTHON) flow/floorplan/outline.py $(RESULTS)/1_2_yosys.v $(WORK)/outline.mk \
             $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x128.lef $(LEF)/fakeram_256x64.lef
+
+.PHONY: outline
+outline: synth
+	$(OUTLINE)
+	grep -h _AREA $(WORK)/outline.mk flow/config.mk
 
 # STAGES
 # A stage runs again only when the hash of its inputs, of the stage before it, of the tools and of
@@ -67,7 +73,7 @@ $(1): $(2)
 endef
 
 $(eval $(call stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
-$(eval $(call stage,floorplan,synth,flow/config.mk $(FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb,$(OUTLINE);))
+$(eval $(call stage,floorplan,synth,flow/config.mk $(FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb))
 $(eval $(call stage,globalplace,floorplan,flow/config.mk $(GLOBALPLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
 $(eval $(call stage,place,globalplace,flow/config.mk $(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
 $(eval $(call stage,cts,place,flow/config.mk $(CTS_INPUTS) constraints/flow.sdc,do-cts,4_cts.odb))

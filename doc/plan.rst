@@ -274,7 +274,16 @@ end the next transfer. This replay argument needs ``cfg_clk`` to be at least fou
 than ``core_clk``. The nominal ratio is 10.6. The reset lengths are in the interface note.
 
 While ``core_rst_n`` is low every coarse clock-gate enable is forced on, so that gated registers see
-the reset.
+the reset. The force is the synchronous reset of the schedule's enable registers, which reset to 1.
+The gates therefore open from the second reset edge, the gated registers clear at that edge, and
+the minimum core reset includes this one-edge lead. The reset pin itself does not reach the
+enables, because each gate takes its enable against the early clock near the root of the tree.
+
+Each coarse gate's enable comes straight from its own register. After the clock tree is built,
+the flow clocks that register from the net that clocks its gate, so that the enable is launched and
+captured at the same clock arrival. The logic into the register, launched at the leaves, then has a
+cycle less the depth of the gated subtree. These registers end scan chains, where their output
+reaches only the scan output gate and needs no hold delay against the later leaf clock.
 
 Modes
 -----
@@ -322,11 +331,16 @@ Floorplan
 The outline is a rectangle of aspect 1.6:1 with the long axis west to east, sized for 54%
 utilization of standard cells (scan flip-flops included), taps and the macros' LEF footprints.
 The estimate before synthesis was 48,000 cells of about 0.11 um2 (5,300 um2) and 7,725 um2 of
-SRAM footprint, a core of about 24,100 um2 or 196 x 123 um. The outline is recomputed from the
-synthesized netlist by flow/floorplan/outline.py and fixed at RTL freeze. The trial netlist (56,466
-cells, 8,982 flip-flops counted at their scan size, runs/02-first-placement.rst) gives a core of
-218.2 x 136.4 um inside a die of 225.1 x 140.7 um. The margins of 3.456 um west and east and
-2.16 um south and north are the smallest that keep the core on the row and track grid.
+SRAM footprint, a core of about 24,100 um2 or 196 x 123 um.
+
+The RTL is frozen at commit "Freeze the RTL and the outline" (the RTL as it stands after the
+clock-gate enable change). flow/floorplan/outline.py derived the outline from the frozen netlist:
+8,256 um2 of standard cells with the 8,982 flip-flops at their scan size, 112 um2 of taps and
+7,725 um2 of SRAM footprint give a core of 218.160 x 136.350 um (54.1%, 1.600:1) inside a die of
+225.072 x 140.670 um. These figures are fixed in flow/config.mk. The margins of 3.456 um west and
+east and 2.16 um south and north are the smallest that keep the core on the row and track grid.
+After the freeze an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 - The seven SRAMs stand upright along the south edge, flush with the core edge. From the west: the
   two pilot stores as facing pairs with a channel of about 12 um between their pins, then the

@@ -37,8 +37,11 @@ export SYNTH_CLOCK_GATE      = ICGx1_ASAP7_75t_R
 export SYNTH_CLOCK_GATE_MIN  = 4
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA come from the synthesized netlist.
--include $(WORK_HOME)/outline.mk
+# The outline is frozen with the RTL. flow/floorplan/outline.py derived it from the frozen netlist:
+# 8,256 um2 of cells with every flop at its scan size, 112 um2 of taps and 7,725 um2 of SRAMs give
+# a core of 218.160 x 136.350 um at 54.1% and 1.600:1 ('make outline' repeats the derivation).
+export DIE_AREA  = 0 0 225.072 140.67
+export CORE_AREA = 3.456 2.16 221.616 138.51
 
 export MACRO_PLACEMENT_TCL = flow/floorplan/macros.tcl
 export IO_CONSTRAINTS      = flow/floorplan/pins.tcl
@@ -64,8 +67,9 @@ export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
-export MAX_ROUTING_LAYER = M7
-export OR_SEED           = 7
+# Settings from global routing on are kept apart, so that a change there restarts the flow at
+# global routing.
+include flow/route.mk
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = flow/hooks/final_report_rc.tcl

@@ -57,12 +57,17 @@ def read_block(path):
 
 def read_setting(config, name):
     pattern = re.compile(r"^\s*(?:export\s+)?%s\s*[:?]?=\s*(.*?)\s*$" % name)
+    include = re.compile(r"^\s*-?include\s+(\S+)\s*$")
     value = None
     with open(config) as text:
         for line in text:
-            match = pattern.match(line.split("#")[0])
+            line = line.split("#")[0]
+            match = pattern.match(line)
             if match:
                 value = match.group(1)
+            match = include.match(line)
+            if match and os.path.isfile(match.group(1)):
+                value = read_setting(match.group(1), name) or value
     return value
 
 

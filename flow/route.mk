@@ -1,0 +1,3 @@
+# ROUTING
+export MAX_ROUTING_LAYER = M7
+export OR_SEED           = 7
