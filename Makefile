@@ -143,3 +143,10 @@ picture: place
 .PHONY: pin-order
 pin-order: place
 	openroad -python -no_splash -exit scripts/pin_order.py $(RESULTS)/3_place.odb runs/pin_order.txt
+
+# VIEWS
+# The hand-off views of the routed block: LEF abstract, netlists, Liberty and SPEF for each corner,
+# and the SDC of each mode.
+.PHONY: views
+views: final
+	scripts/views.sh $(RESULTS) $(BUILD)/views

@@ -65,9 +65,11 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$cfg_outside -max 5000 [get_ports {scan_out[23]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[23]}]
 
-# scan_en is timed on core_clk. Where it reaches the cfg_clk chain and gates it is held by the same
-# one-period bound as the crossings, since it changes only between shift bursts.
-set_max_delay -ignore_clock_latency 941 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+# scan_en is timed on core_clk. Where it reaches the cfg_clk chain and gates it is bounded to two
+# core_clk periods, since it changes only between shift bursts. Its budget counts from the core_clk
+# tree's mean arrival, which lies about 400 ps after the cfg_clk registers' own, and one period
+# would leave its buffer tree that much short.
+set_max_delay -ignore_clock_latency 1882 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 # scan_en changes only between shift bursts, so it has no hold check into cfg_clk.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
 

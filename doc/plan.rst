@@ -279,11 +279,9 @@ The gates therefore open from the second reset edge, the gated registers clear a
 the minimum core reset includes this one-edge lead. The reset pin itself does not reach the
 enables, because each gate takes its enable against the early clock near the root of the tree.
 
-Each coarse gate's enable comes straight from its own register. After the clock tree is built,
-the flow clocks that register from the net that clocks its gate, so that the enable is launched and
-captured at the same clock arrival. The logic into the register, launched at the leaves, then has a
-cycle less the depth of the gated subtree. These registers end scan chains, where their output
-reaches only the scan output gate and needs no hold delay against the later leaf clock.
+Each coarse gate's enable comes straight from its own register, clocked at the leaves of the free
+tree. The path from that register to the gate's enable pin is a wire, so it fits in the cycle less
+the gate's early arrival, about 400 ps, which the logic of a wider enable would not.
 
 Modes
 -----

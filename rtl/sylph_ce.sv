@@ -53,9 +53,8 @@ module sylph_ce (
   // COARSE CLOCK GATES
   // sched loads the enables one cycle ahead. Its enable registers reset to 1, so while core_rst_n
   // is low every gate is open from the second reset edge on and the gated registers clear there.
-  // The reset pin does not reach the enables: the gates take their enables against the early clock
-  // near the root of the tree, and each enable comes straight from its own register, which the flow
-  // clocks from the gate's own clock net.
+  // The gates take their enables against the early clock near the root of the tree, so each enable
+  // comes straight from its register, and the reset pin does not reach it.
   logic             ing_en;
   logic             dp_en;
   logic             err_en;

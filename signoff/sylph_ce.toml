@@ -1,6 +1,10 @@
 include = ["signoff/sylph_ce.limits.toml", "signoff/sylph_ce.power.toml"]
 design = "design.json"
 
+# The power workload is the full-load run; the idle and fifth-load power runs swap it with -D load=NAME.
+[vars]
+load = "full_load"
+
 [files]
 synth = "build/flow/results/asap7/sylph_ce/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sylph_ce/base/6_final.odb"
@@ -58,6 +62,6 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 # POWER
 [power]
-workload = "test=full_load"
+workload = "test=$load"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
