@@ -98,8 +98,19 @@ lint-signoff:
 early: globalplace
 	$(call verdict,--early $(PLACED),$(BUILD)/ci/early)
 
-signoff: final power-sources
-	$(call verdict,,$(BUILD)/signoff/sylph_ce)
+# The whole sign-off, then the idle and fifth-load power runs and the project's own checks. These
+# run even after a failing verdict, and the target fails if any of them does.
+signoff: final power-check
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run $(CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/sylph_ce 2>&1 | tee $(BUILD)/signoff/sylph_ce.log || status=1; \
+	for load in fifth_load idle; do \
+	  signoff run $(CONFIG) --only power -D load=$$load -j $(NUM_CORES) --out $(BUILD)/signoff/power_$$load \
+	    2>&1 | tee $(BUILD)/signoff/power_$$load.log || status=1; \
+	done; \
+	scripts/own_checks.sh $(RESULTS) $(BUILD)/signoff $(BUILD)/own || status=1; \
+	tail -n 1 $(BUILD)/signoff/sylph_ce.log; \
+	exit $$status
 
 , := ,
 

@@ -60,5 +60,32 @@ Pin order
 The floorplan script places ``pil_*`` and ``crd_valid`` on the west edge, ``est_*`` on the east
 edge and all other ports on the north edge, with none on the south edge, buses together in
 ascending bit order. ``make pin-order`` writes the order with each pin's position and layer to
-runs/pin_order.txt, which is the published list for the neighbors. It follows the placed design
-until RTL freeze fixes the outline.
+runs/pin_order.txt, which is the published list for the neighbors. The outline is fixed with the
+RTL freeze, so the order changes only with the pin script.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views for the chip into build/views/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - sylph_ce.lef
+     - abstract with the occupied layers blocked
+   * - sylph_ce.v, sylph_ce_pg.v
+     - netlist without physical cells, and with supplies and every cell for LVS
+   * - sylph_ce_slow.lib, sylph_ce_fast.lib
+     - timing models at SS and FF, each written in a session with only its own corner loaded
+   * - sylph_ce_slow.spef, sylph_ce_fast.spef
+     - parasitics of the final layout, one extraction serving both corners
+   * - sylph_ce_func.sdc, sylph_ce_shift.sdc
+     - the block's constraints in each mode
+
+The models are written without a driving cell on the ports, so that the chip's own drivers are not
+counted twice, and they cover the functional mode only, since ``scan_en`` is held at 0 there. The
+mode SDCs place the port budgets at the tree's mean arrival with the ``at_mean_arrival`` procedure
+of the sign-off tool's sdc.tcl, which a chip-level run must also source.
