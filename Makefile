@@ -12,6 +12,7 @@ RESULTS   := $(WORK)/results/asap7/sylph_ce/base
 STAMPS    := $(WORK)/stamps
 PLACED    := $(RESULTS)/3_3_place_gp.odb
 CONFIG    := signoff/sylph_ce.toml
+SIGNOFF_ARGS ?=
 
 # ORFS
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
@@ -98,12 +99,13 @@ lint-signoff:
 early: globalplace
 	$(call verdict,--early $(PLACED),$(BUILD)/ci/early)
 
-# The whole sign-off, then the idle and fifth-load power runs and the project's own checks. These
-# run even after a failing verdict, and the target fails if any of them does.
+# The whole sign-off (SIGNOFF_ARGS=--record renews runs/signoff.csv), then the idle and fifth-load
+# power runs and the project's own checks. These run even after a failing verdict, and the target
+# fails if any of them does.
 signoff: final power-check
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/sylph_ce 2>&1 | tee $(BUILD)/signoff/sylph_ce.log || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(BUILD)/signoff/sylph_ce 2>&1 | tee $(BUILD)/signoff/sylph_ce.log || status=1; \
 	for load in fifth_load idle; do \
 	  signoff run $(CONFIG) --only power -D load=$$load -j $(NUM_CORES) --out $(BUILD)/signoff/power_$$load \
 	    2>&1 | tee $(BUILD)/signoff/power_$$load.log || status=1; \
