@@ -80,4 +80,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
