@@ -342,7 +342,7 @@ def standard_sets():
 
 
 def run_full_load():
-    run = Run("full_load")
+    run = Run("full_load", cfg_period_ps=10000)
     run.prologue(standard_sets(), ACTIVE_RESET)
     rng = np.random.default_rng(101)
     channels = {0: Channel(rng, 0.98), 1: Channel(rng, 0.6)}
@@ -361,7 +361,7 @@ def run_full_load():
 
 
 def run_fifth_load():
-    run = Run("fifth_load")
+    run = Run("fifth_load", cfg_period_ps=10000)
     run.prologue(standard_sets(), ACTIVE_RESET)
     rng = np.random.default_rng(102)
     channel = Channel(rng, 0.95)
@@ -376,7 +376,7 @@ def run_fifth_load():
 
 
 def run_idle():
-    run = Run("idle")
+    run = Run("idle", cfg_period_ps=10000)
     run.prologue(standard_sets(), ACTIVE_RESET)
     run.idle(20000)
     return run
