@@ -155,6 +155,10 @@ clean:
 picture: place
 	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png
 
+.PHONY: picture-routed
+picture-routed: final
+	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/6_final.odb runs/routed.png
+
 # PIN ORDER
 # The published pin order for the neighbors, from the placed database.
 .PHONY: pin-order

@@ -70,8 +70,8 @@ def read_nodes(path):
     with open(path, newline="") as text:
         reader = csv.DictReader(text)
         fields = {name.strip().lower(): name for name in reader.fieldnames or []}
-        x_field = next((fields[key] for key in ("x", "x_um", "x (um)") if key in fields), None)
-        y_field = next((fields[key] for key in ("y", "y_um", "y (um)") if key in fields), None)
+        x_field = next((fields[key] for key in ("x location", "x", "x_um") if key in fields), None)
+        y_field = next((fields[key] for key in ("y location", "y", "y_um") if key in fields), None)
         v_field = next((fields[key] for key in ("voltage", "v", "voltage_v", "volts") if key in fields), None)
         if not (x_field and y_field and v_field):
             fail("%s has no x, y and voltage columns (found %s)" % (path, ", ".join(reader.fieldnames or [])))

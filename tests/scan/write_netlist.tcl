@@ -68,7 +68,7 @@ proc stitched_length { index } {
   set net [[$gate findITerm Y] getNet]
   set length 0
   while { $length <= 10000 } {
-    set loads [scan_loads $net 8]
+    set loads [scan_loads $net 64]
     if { [llength $loads] != 1 } {
       return 0
     }
