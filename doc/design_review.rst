@@ -44,7 +44,7 @@ reading of the plan and the requirements.
      - Every ``reg_`` pin registered in ``cfg_clk`` flops cleared by ``cfg_rst_n``, ``reg_ack`` and
        ``reg_rdata`` from ``cfg_clk`` flops, read-data holding register without reset, minimum
        core reset of at least three ``cfg_clk`` periods.
-     - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``, and the crossing check of sign-off. Bench runs pass. The crossing check needs the routed netlist and has not run yet.
+     - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``, and the crossing check of sign-off. Bench runs pass, and the crossing check passes on the routed netlist (run F, runs/06-first-full-run.rst).
    * - DR-05
      - serious
      - A coefficient write meets the one-per-cycle coefficient read of a starting burst, and an
@@ -79,21 +79,24 @@ reading of the plan and the requirements.
        core reset covers that lead.
      - Four-state reset simulation (tests/xreset) and sign-off's netlist simulations from random
        starts. The four-state runs pass at the minimum reset and at two edges, and fail as they
-       must at one edge and without a core reset. Netlist runs: see the first full run.
+       must at one edge and without a core reset. Sign-off's netlist runs (gatesim, the bench from
+       three random starts and from all ones on both netlists) pass in run F.
    * - DR-10
      - serious
      - One feed point per bump gives 2.7% drop at 1.6 W/mm2, and the SRAM row and lanes reach
        2.9 to 4% against 2.5%.
      - Bump map with 16 um pads feeding every M9 strap crossing under them, wide M8 and M9 straps
        over the SRAMs and lanes, drop reported by region.
-     - Sign-off ``ir`` at full-load activity with the sources generated from the bump map. Not run yet: needs the routed design.
+     - Sign-off ``ir`` at full-load activity with the sources generated from the bump map, and
+       scripts/ir_regions.py. Passes in run F: 1.79% worst, in the SRAM row, 0.91% in the lanes.
    * - DR-11
      - serious
      - A one-cycle Booth multiply and accumulate needs about two thirds of the lane cells in SLVT,
        about 40% of all cells against 35%.
      - Registered products, so the one-cycle loop is only the complex accumulate. The latency
        budget carries the added stage.
-     - Placed timing at SS and the SLVT share script. Placed WNS -37 ps with 15.9% SLVT. Routed timing not run yet.
+     - Routed timing at SS and the SLVT share script. Run F: setup +2.0 ps at SS in functional
+       mode with 11.35% SLVT.
    * - DR-12
      - minor
      - The outline used the SRAMs' Liberty area and plain flops.
@@ -104,14 +107,17 @@ reading of the plan and the requirements.
      - minor
      - With ``scan_en`` held in the flow's SDC, shift hold on gated registers is never repaired.
      - The flow's SDC leaves ``scan_en`` free, only the sign-off modes hold it.
-     - Sign-off hold in ``shift`` mode at FF. Not run yet: needs the routed design.
+     - Sign-off hold in ``shift`` mode at FF. Run F: hold on the gated scan flops is met, but 22
+       endpoints from ``scan_en`` into synthesized gates' enable pins miss (-99.9 ps at SS,
+       -49.4 ps at FF), listed in signoff/pending.
    * - R2-1
      - serious
      - The shift mode held ``scan_en`` at 1 on the clock gates' test pins, so OpenSTA passed no
        clock to the gated scan flops and their shift paths went unchecked in every mode.
      - The shift SDC applies the case value on the scan flops' enable pins and leaves the gates'
        test pins free.
-     - Sign-off setup and hold in ``shift`` mode at SS and FF. Not run yet: needs the routed design.
+     - Sign-off setup and hold in ``shift`` mode at SS and FF. Run F: setup met (+734 ps at SS),
+       gated scan flops timed; hold misses only at the 22 gate enable pins of DR-13.
    * - R2-2
      - serious
      - A store tag without RB range or error state lets reach-back use stale or shifted pilots

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per flow run that decided something. Timing is at SS with the flow's SDC, 5% derates and
-28 ps setup uncertainty, read with OpenSTA on the stage's database. Hold, overflow and DRC are
-filled in once the stage that measures them has run.
+28 ps setup uncertainty, read with OpenSTA on the stage's database, except where a row names
+sign-off. Hold, overflow and DRC are filled in once the stage that measures them has run.
+runs/signoff.csv holds the main figures of the last whole sign-off run, written by it.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,23 @@ filled in once the stage that measures them has run.
      - 
      - 
      - 04-clock-tree-probe.rst
+   * - Run E (enable registers moved)
+     - 9b5f15c with a trial step
+     - global route, stopped in repair
+     - -149.0 (at the tree)
+     - -11,190
+     - +15 after 4,869 hold buffers
+     - 0
+     - 
+     - 
+     - 05-gate-enables.rst
+   * - Run F, first full run
+     - 49e8917 (built), 3975e5d (signed off)
+     - GDS, whole sign-off
+     - +2.0 (sign-off, func SS)
+     - 0
+     - +1.2 func FF, -99.9 shift SS
+     - 0
+     - 0 (router and deck)
+     - 9,627
+     - 06-first-full-run.rst
