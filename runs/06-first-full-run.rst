@@ -85,6 +85,16 @@ the first run's. It wrote runs/signoff.csv.
      - 352
      - 280
 
+The worst functional setup path at SS is a Booth product of lane 2, launched and captured behind
+the lane's coarse gate and a synthesized gate (sign-off's timing/func/SS/setup.rpt)::
+
+    Startpoint: g_lane[2].u_lane.wi_op[11]$_DFFE_PP_
+    Endpoint: g_lane[2].u_lane.prod_ii[14]$_DFFE_PP_
+        0.5284 ^ g_lane[2].u_lane.wi_op[11]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        0.6417 v place13544/Y (BUFx8_ASAP7_75t_SL)      fanout 47
+        1.3972   data arrival time
+        0.0020   slack (MET)
+
 Other figures: 70,642 placed cells (51,583 logic cells), 9,627 um2 of cell area, 58.7% final
 utilization, SLVT 11.35% of cells, 95.0% of flip-flops gated, clock skew 170 ps, wire on M2 to M7
 only (M7 726 um).

@@ -32,7 +32,9 @@ extracted parasitics. Open are hold in shift mode (22 endpoints, scan_en into sy
 gates), the port registers' spread around the mean clock arrival, clock slew beside the SRAMs,
 buffers on the scan ports, and the register-by-register comparison with the RTL. The ECO stage on
 the routed database crashed in its detailed route and is not yet part of the flow. The block is one
-flat level, so sign-off's timing is its flat timing; the project has no second timer.
+flat level, so sign-off's timing is its flat timing; the project has no second timer. Sign-off's
+clocks check measures every port register against the mean arrival at every corner, so the
+project has no script of its own for that either.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
