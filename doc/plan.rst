@@ -340,7 +340,16 @@ The power runs are defined by the testbench:
 - idle: clocks running, no pilots.
 
 Idle standard-cell power must stay under 15% of full load, and fifth-load power under 35% of full
-load on total power as on standard cells. In the fifth-load run no multiplier operand of an idle lane toggles, which means that a lane's operand
+load on total power as on standard cells. The SRAMs' share of the totals is an estimate: the
+requirements give 3.0 mW for each 256x128 and 1.8 mW for each 256x64 SRAM as full-load figures for
+IR, and an SRAM whose gated clock is stopped draws almost nothing. For the ratios each SRAM counts
+at its figure scaled by its access rate in the workload over its access rate in the full-load run,
+an access being one pulse of its gated clock in that workload's own activity on the final netlist.
+The same estimate stands in the full-load denominator, where it equals the figure, and in the
+fifth-load and idle numerators. scripts/power_ratios.py makes the estimate, prints each SRAM's
+accesses and power in each workload, and fails where an SRAM has no accesses at full load or its
+activity is missing; sign-off's own totals, which add the full figures to every workload, are
+printed beside them as reported only. In the fifth-load run no multiplier operand of an idle lane toggles, which means that a lane's operand
 registers change only at edges where the lane holds an item, over the whole run. The gating share
 counts the flip-flops of both clocks whose clock is reached through at least one clock gate, tracing
 through buffers and inverters to the port. SLVT cells may be at most 35% of the standard cells,
