@@ -6,6 +6,10 @@
 #   DB=build/flow/results/asap7/sylph_ce/base/4_cts.odb SDC=build/flow/results/asap7/sylph_ce/base/4_cts.sdc \
 #   OUT=build/clock_leaves.txt openroad -exit -no_splash scripts/clock_leaves.tcl
 #
+# With PINS set, it also writes every register clock pin whose slew exceeds PIN_SLEW_PS (default
+# 50 ps) to that file, one line a pin: the pin, its slew, the net and whether the net is a leaf (it drives
+# no tree buffer) or a branch (it also drives tree or balance buffers).
+#
 # A measurement for the run records; sign-off's clocks check judges the routed slew.
 
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -26,6 +30,8 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(OUT) w]
+set pin_limit [expr { [info exists ::env(PIN_SLEW_PS)] ? $::env(PIN_SLEW_PS) : 50.0 }]
+set pin_lines {}
 puts $out "net driver master loads longest_um half_perimeter_um off_centre_um slew_ps register_slew_ps"
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -48,6 +54,13 @@ foreach net [$block getNets] {
   set x0 1e18; set x1 -1e18; set y0 1e18; set y1 -1e18
   set slew 0
   set register_slew 0
+  set kind leaf
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] && [regexp {^(clkbuf_|delaybuf_|clock_balance_)} [$inst getName]] } {
+      set kind branch
+    }
+  }
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     set longest [expr { max($longest, (abs($x - $dx) + abs($y - $dy)) / double($dbu)) }]
@@ -65,6 +78,9 @@ foreach net [$block getNets] {
     set slew [expr { max($slew, $value) }]
     if { [[$inst getMaster] isSequential] } {
       set register_slew [expr { max($register_slew, $value) }]
+      if { $value > $pin_limit } {
+        lappend pin_lines [list [get_full_name $pin] $value [$net getName] $kind]
+      }
     }
   }
   set half_perimeter [expr { (($x1 - $x0) + ($y1 - $y0)) / double($dbu) }]
@@ -73,3 +89,12 @@ foreach net [$block getNets] {
     [[[$driver getInst] getMaster] getName] [llength $loads] $longest $half_perimeter $off_centre $slew $register_slew]
 }
 close $out
+if { [info exists ::env(PINS)] } {
+  set pins [open $::env(PINS) w]
+  puts $pins [format "register clock pins over %.1f ps: %d" $pin_limit [llength $pin_lines]]
+  foreach line [lsort -real -decreasing -index 1 $pin_lines] {
+    lassign $line name value net_name kind
+    puts $pins [format "%s %.1f %s %s" $name $value $net_name $kind]
+  }
+  close $pins
+}
