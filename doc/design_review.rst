@@ -90,15 +90,15 @@ reading of the plan and the requirements.
      - Bump map with 16 um pads feeding every M9 strap crossing under them, wide M8 and M9 straps
        over the SRAMs and lanes, drop reported by region.
      - Sign-off ``ir`` at full-load activity with the sources generated from the bump map, and
-       scripts/ir_regions.py. Passes in run H: 2.15% worst (run G: 2.19%, in the SRAM row, 0.83% in the lanes).
+       scripts/ir_regions.py. Passes in run I: 2.19% worst, in the SRAM row, 0.83% in the lanes (run H: 2.15%).
    * - DR-11
      - serious
      - A one-cycle Booth multiply and accumulate needs about two thirds of the lane cells in SLVT,
        about 40% of all cells against 35%.
      - Registered products, so the one-cycle loop is only the complex accumulate. The latency
        budget carries the added stage.
-     - Routed timing at SS and the SLVT share script. Run H: setup +3.8 ps at SS in functional
-       mode, SLVT share in the table of the README.
+     - Routed timing at SS and the SLVT share script. Run I: setup +1.2 ps at SS in functional
+       mode (run H +3.8 ps), SLVT share in the table of the README.
    * - DR-12
      - minor
      - The outline used the SRAMs' Liberty area and plain flops.
@@ -110,15 +110,15 @@ reading of the plan and the requirements.
      - With ``scan_en`` held in the flow's SDC, shift hold on gated registers is never repaired.
      - The flow's SDC leaves ``scan_en`` free, only the sign-off modes hold it, and it gives
        ``scan_en`` the shift sign-off's hold budget from cfg_clk into the clock gates.
-     - Sign-off hold in ``shift`` mode at SS and FF. Run H: met, +5.8 ps at SS and +6.2 ps at FF
-       (run F missed at 22 gate enable pins, runs/10-shift-hold-and-scan-ports.rst).
+     - Sign-off hold in ``shift`` mode at SS and FF. Run I: met, +15.1 ps at SS and +6.1 ps at FF
+       (run H +5.8 and +6.2 ps; run F missed at 22 gate enable pins, runs/10-shift-hold-and-scan-ports.rst).
    * - R2-1
      - serious
      - The shift mode held ``scan_en`` at 1 on the clock gates' test pins, so OpenSTA passed no
        clock to the gated scan flops and their shift paths went unchecked in every mode.
      - The shift SDC applies the case value on the scan flops' enable pins and leaves the gates'
        test pins free.
-     - Sign-off setup and hold in ``shift`` mode at SS and FF. Run H: setup met (+735 ps at SS),
+     - Sign-off setup and hold in ``shift`` mode at SS and FF. Run I: setup met (+724 ps at SS),
        gated scan flops timed, hold met at SS and FF.
    * - R2-2
      - serious

@@ -6,8 +6,8 @@ Sylph-CE is one flat hard block per receive antenna, 225.072 x 140.670 um, close
 register bus, scan, clocks and resets enter on the north edge. The south edge has no pins. The
 modem carries four instances. This note gives what the chip must provide and what it can rely on.
 Ports and registers are specified in the interface note (Sylph-CE interface), and the figures
-come from run H, the database of release 1.0 (run record Run H: leaf clock buffers beside their
-registers).
+come from run I, the signed-off database of release 1.1 (run record Run I: no register on a branch
+of the clock tree, and SRAM power per workload).
 
 Figures that rest on the SRAMs' typical-only views are marked as estimates. These are the power
 figures that include the SRAMs, the static drop, and the timing of paths through the SRAMs.
@@ -82,13 +82,13 @@ Clocks
 
 In shift mode the tester drives both clocks at 10 ns.
 
-The port budgets count from the mean clock arrival at the block's port registers, which in run H
-was 545 ps at SS, 399 ps at TT and 317 ps at FF. The chip's tree must clock the neighbors' port
+The port budgets count from the mean clock arrival at the block's port registers, which in run I
+was 547 ps at SS, 400 ps at TT and 317 ps at FF. The chip's tree must clock the neighbors' port
 registers near that arrival. The models carry the block's insertion delay (``min_clock_tree_path``
-and ``max_clock_tree_path``), in run H 444 to 634 ps at SS and 269 to 368 ps at FF for
+and ``max_clock_tree_path``), in run I 468 to 609 ps at SS and 278 to 346 ps at FF for
 ``core_clk``. Because the port registers sit that far down the tree, the models show negative
-setup and large hold figures on the inputs against the clock pin (``pil_valid`` at SS: -283 ps
-setup, 358 ps hold).
+setup and large hold figures on the inputs against the clock pin (``pil_valid`` at SS: -284 ps
+setup, 359 ps hold).
 
 Resets
 ------
@@ -207,7 +207,7 @@ domains.
      - true
 
 ``SDFH`` has only ``QN``, so each flip-flop inverts, and a chain returns its input inverted when its
-length is odd. The lengths are run H's and follow the stitch after placement.
+length is odd. The lengths are run I's (placement of run H) and follow the stitch after placement.
 
 The shift protocol is as follows:
 
@@ -218,8 +218,8 @@ The shift protocol is as follows:
   at 0.
 
 While ``scan_en`` is low, ``scan_in`` is ignored and ``scan_out`` is held low. A shift of every
-chain on the final netlist passes (24 of 24 in run H). No capture mode is constrained, and no test
-patterns exist. In run H shift mode meets hold at every corner (+5.8 ps at SS, +6.2 ps at FF),
+chain on the final netlist passes (24 of 24 in run I). No capture mode is constrained, and no test
+patterns exist. In run I shift mode meets hold at every corner (+15.1 ps at SS, +6.1 ps at FF),
 and every port, the scan ports among them, has its buffer.
 
 Supplies and bumps
@@ -261,43 +261,54 @@ The block's limit is 2.5% per rail at full load. It is the block's share of the 
 measured from the bump feed points to the cells. The chip's drop from its supply to the feed points
 adds to it, so the chip must keep that part within its total budget less 2.5%.
 
-In run H the worst drop at full load was 2.15% (15.1 mV) in the SRAM row, 0.71% on the pilot side,
+In run I the worst drop at full load was 2.19% (15.3 mV) in the SRAM row, 0.70% on the pilot side,
 0.83% in the lanes and 0.91% at the east end, the worst of VDD and VSS in each region
 (scripts/ir_regions.py on the closing sign-off's drop analysis). Fifth load and idle were not
-analysed for drop in run H; in run F they read 1.11% and 0.94%. These are estimates, because the
+analysed for drop in run I; in run F they read 1.11% and 0.94%. These are estimates, because the
 analysis adds 3.0 mW for each 256x128 SRAM and 1.8 mW for each 256x64 SRAM.
 
 Power
 -----
 
-Power at TT from the testbench's three workloads on the run H database (sign-off's power runs of
-the closing ``make signoff``):
+Power at TT from the testbench's three workloads on the run I database (sign-off's power runs of
+the closing ``make signoff``, read by scripts/power_ratios.py). Standard cells are sign-off's
+figures. Each SRAM is an estimate: the specification's figure (3.0 mW for each 256x128 and 1.8 mW
+for each 256x64 SRAM, given for IR at full load) scaled by its access rate in the workload over
+its access rate at full load, an access being one pulse of its gated clock in that workload's
+activity on the final netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Workload
-     - Total (mW)
-     - SRAMs (mW)
+     - Total (mW, estimate)
+     - SRAMs (mW, estimate)
      - Standard cells (mW)
+     - Sign-off's total (mW, reported only)
    * - Full load
-     - 52.69 (estimate)
-     - 26.13 (estimate)
-     - 26.56
+     - 43.91
+     - 17.40
+     - 26.51
+     - 52.64
    * - Fifth load
-     - 28.14 (estimate)
-     - 20.14 (estimate)
-     - 8.00
+     - 12.08
+     - 4.10
+     - 7.98
+     - 28.13
    * - Idle
-     - 20.61 (estimate)
-     - 18.30 (estimate)
-     - 2.31
+     - 2.30
+     - 0.00
+     - 2.30
+     - 20.60
 
-Each SRAM's clock stands behind its own gate, opened by its access. The SRAM figures come from
-the macros' typical-only models, and sign-off adds to every workload the specification's fixed
-SRAM figures for IR, 3.0 mW for each 256x128 and 1.8 mW for each 256x64 SRAM, 17.4 mW in all;
-without them the SRAMs draw 8.7, 2.7 and 0.9 mW in the three workloads.
+Each SRAM's clock stands behind its own gate, opened by its access. At full load the three
+coefficient SRAMs are accessed in 85% of core_clk cycles and the four pilot stores in 2 to 6%; at
+fifth load in 20% and under 1.3%; idle not at all. Sign-off's own totals add the full figures,
+17.4 mW, to every workload, and also carry the macros' typical-model power (8.7, 2.7 and 0.9 mW),
+which the estimate leaves out since the specification's figure stands for the whole macro. The
+chip's power budget should take the estimates for fifth load and idle and the full figures for
+full load; both sets are estimates until the SRAMs have power views.
 
 Hand-off views
 --------------

@@ -139,3 +139,13 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 0 (router and deck)
      - 9,803
      - 15-run-h.rst
+   * - Run I, release 1.1
+     - 0856522 (built from the tree stage), 7685888 (signed off and released)
+     - GDS after the ECO stage, whole sign-off and the release run
+     - +1.2 (sign-off, func SS)
+     - 0
+     - +6.1 (shift FF)
+     - 0
+     - 0 (router and deck)
+     - 9,802
+     - 16-run-i.rst
