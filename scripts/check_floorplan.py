@@ -282,6 +282,51 @@ def check_grid(block):
         report(not missing, "%s straps on M1, M2 and M5 to M9" % net, "missing " + " ".join(missing) if missing else "")
 
 
+# um: no point of an M2 rail further than this from a via stack up to the straps. It is a little over
+# the M5 strap pitch (5.4 um), since the short rails in the channels between SRAMs end up to 5.45 um
+# from their one strap. In run J the first rail above each coefficient bank was fed only at its east
+# end, 22.4 um from its west end, where the block's worst static drop was.
+RAIL_FEED = 6.0
+
+
+def check_rail_feeds(block):
+    """Each M2 rail must reach a via stack up to the straps within RAIL_FEED of every point of it."""
+    unit = block.getDbUnitsPerMicron()
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            report(False, "%s rails fed" % name, "no net %s" % name)
+            continue
+        rails = []
+        feeds = {}
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    if via is not None and via.getBottomLayer().getName() == "M2":
+                        x, y = box.getViaXY()
+                        feeds.setdefault(y, []).append(x)
+                elif box.getTechLayer().getName() == "M2" and box.getDX() > box.getDY():
+                    rails.append(box)
+        worst = (0.0, None)
+        for rail in rails:
+            y = (rail.yMin() + rail.yMax()) // 2
+            xs = sorted(x for x in feeds.get(y, []) if rail.xMin() <= x <= rail.xMax())
+            if not xs:
+                reach = rail.getDX()
+            else:
+                gaps = [b - a for a, b in zip(xs, xs[1:])]
+                reach = max([xs[0] - rail.xMin(), rail.xMax() - xs[-1]] + [gap / 2 for gap in gaps])
+            if reach > worst[0]:
+                worst = (reach, rail)
+        reach, rail = worst
+        where = "" if rail is None else " (rail at y = %.3f um from x = %.3f um)" % (
+            um((rail.yMin() + rail.yMax()) // 2, block), um(rail.xMin(), block))
+        report(rails and reach <= RAIL_FEED * unit,
+               "%s rails fed by a strap within %.1f um" % (name, RAIL_FEED),
+               "%d rails, farthest point %.2f um from a feed%s" % (len(rails), reach / unit, where))
+
+
 # SCAN CHAINS
 def driver(net):
     for iterm in net.getITerms():
@@ -437,6 +482,7 @@ def main():
     check_taps(block)
     check_pins(block)
     check_grid(block)
+    check_rail_feeds(floorplan)
     check_routing_layer(args.config)
     check_chains(block)
 

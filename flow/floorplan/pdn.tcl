@@ -30,6 +30,12 @@ add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
 
 # SRAM GRID
 # M5 straps across the SRAMs' M4 supply stripes, joined to the core grid's M6.
+# The halo is where the core grid's straps stop around each SRAM. Across the ends (left and right)
+# it is the 2.0 um of the cut rows. Above and below it is 1.5 um, so that the core's M5 straps
+# reach the first rail of the rows above an SRAM, which starts 2.0 um from its edge: with 2.0 um
+# the straps stopped 0.06 um short of that rail, which was then fed only where a full-height strap
+# crossed it, and a row end beside an SRAM corner read the block's worst static drop (3.08% on
+# VDD in run J, at the west end of the first row above a coefficient bank).
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -37,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend srams [$master getName]
   }
 }
-define_pdn_grid -name {sram} -macro -cells $srams -voltage_domains {CORE} -halo {2.0 2.0 2.0 2.0} \
+define_pdn_grid -name {sram} -macro -cells $srams -voltage_domains {CORE} -halo {2.0 1.5 2.0 1.5} \
   -grid_over_boundary
 add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {0.6}
 add_pdn_connect -grid {sram} -layers {M4 M5}
