@@ -255,7 +255,8 @@ The abstract has its supply pins on M9 only, where they are the block's top stra
 
 The M8 and M9 straps run in the chip's directions. Below them the grid has M7 straps, M5 and M6
 straps, M1 and M2 rails, and a macro grid to the SRAMs' M4 supply pins. Signals route on M7 and
-below.
+below. The core grid stops 2.0 um beside each SRAM and 1.5 um above it, so that every rail of the
+block, the first rows above the SRAMs among them, meets a via stack up to the straps within 6.0 um.
 
 Until the chip publishes its bump map, we assume that each rail is fed from bumps on a 50 um pitch
 in both directions, VDD at (12.5, 12.5) um from the block's south-west corner and VSS offset by
@@ -270,11 +271,11 @@ The block's limit is 2.5% per rail at full load. It is the block's share of the 
 measured from the bump feed points to the cells. The chip's drop from its supply to the feed points
 adds to it, so the chip must keep that part within its total budget less 2.5%.
 
-In run J the worst drop at full load is 3.08% (21.5 mV) on VDD, at the end of a short row beside
-an SRAM where two clock buffers stand, which misses the limit; this is why run J is not released.
-Elsewhere run J reads 0.76% on the pilot side, 0.80% in the lanes and 0.84% at the east end, and VSS
-1.43% worst (scripts/ir_regions.py on the sign-off's drop analysis). In run I, the released
-database, the worst drop was 2.19% (15.3 mV) in the SRAM row. Fifth load and idle were not
+In run K the worst drop at full load is 1.43% (10.0 mV) on VSS and 1.31% (9.2 mV) on VDD, both
+in the SRAM row; elsewhere VDD reads 0.76% on the pilot side, 0.80% in the lanes and 0.84% at the
+east end (scripts/ir_regions.py on the sign-off's drop analysis, runs/18-run-k.rst). Run J read
+3.08% on VDD, at the end of the first row above a coefficient bank, whose rail the grid then fed
+only at its other end; run I, the released database, read 2.19%. Fifth load and idle were not
 analysed for drop. These are estimates, because the analysis adds 3.0 mW for each 256x128 SRAM and
 1.8 mW for each 256x64 SRAM.
 

@@ -391,6 +391,11 @@ M1 and M2 rails, M5 and M6 straps, M7 straps and M8 and M9 straps in the chip's 
 macro grid joining the SRAMs' M4 supply pins. Signals route on M7 and below. The static drop is at
 most 2.5% per rail at full load, with 3.0 mW per 256x128 and 1.8 mW per 256x64 SRAM added.
 
+The core grid stops 2.0 um beside each SRAM and 1.5 um above it, so that its M5 straps reach the
+rails of the first row above the SRAM, which starts 2.0 um from the SRAM's edge. Every rail is fed
+by a via stack up to the straps within 6.0 um of each of its points, a little over the M5 strap
+pitch of 5.4 um (scripts/check_floorplan.py holds every floorplan to this).
+
 We assume, until the chip publishes its bump map, that each rail is fed from bumps on a 50 um pitch
 in both directions, the two rails offset by 25 um, and that each bump is a 16 um pad feeding every
 M9 strap crossing under it. The integration notes repeat this assumption.

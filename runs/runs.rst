@@ -169,3 +169,13 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 0 (router and deck)
      - 8,901
      - 17-run-j.rst
+   * - Run K, candidate for release 1.2
+     - 4c10901 (built from the floorplan), 5fad903 (sign-off)
+     - GDS after the ECO stage, whole sign-off: FAIL only on the pending drop row, which no longer fails; release run not made
+     - +10.3 (sign-off, func SS)
+     - 0
+     - +8.1 (shift FF)
+     - 0
+     - 0 (router and deck)
+     - 8,902
+     - 18-run-k.rst

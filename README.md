@@ -9,7 +9,7 @@ flat on ASAP7 at 1.0625 GHz with four 256x128 and three 256x64 SRAM macros.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run J (runs/17-run-j.rst): the seven SRAMs in grey
+The picture shows the routed design of run K (runs/18-run-k.rst): the seven SRAMs in grey
 along the south edge, flops coloured by unit (lanes blue, window orange, ingest and stores red,
 error select green, output cyan, schedule purple), other cells light blue, pilot pins on the west
 edge and estimate pins on the east edge.
@@ -28,12 +28,16 @@ runs/16-run-i.rst). It stays buildable: check out 7685888 and run `make signoff`
 from an empty build/. Run I was rebuilt that way for the next release, and its ECO result and its
 three sign-off power runs equalled its record.
 
-Run J, the candidate for release 1.2, is built by this commit and is **not signed off**.
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout at commit 6305ef5 ended in SIGNOFF FAIL
-on one item: the static drop reads 3.08% on VDD against 2.5%, at the end of a short row beside an
-SRAM where the new tree placed two clock buffers. The item is in [signoff/pending](signoff/pending)
-with its cause and cure, a run from the clock tree on (runs/17-run-j.rst). Every other sign-off
-check passes, and run J meets every recovery bar against run I except the drop:
+Run K, the candidate for release 1.2, is built by this commit and is **not signed off**. It is
+run J's flow (below) with one fix in the power grid: the core's M5 straps now reach the first rail
+above each SRAM, which in run J was fed only at one end and gave a static drop of 3.08% on VDD
+(runs/18-run-k.rst). `make signoff SIGNOFF_ARGS=--record` from a clean checkout at commit 5fad903
+read the drop at 1.31% on VDD and 1.43% on VSS (limit 2.5%) and all ten own checks pass, but ended
+in SIGNOFF FAIL on one item, because signoff/pending still held run J's drop row, which no longer
+fails. The row is removed in this commit. The sign-off run and the release run with the empty
+pending list are still to be made; until they pass, release 1.1 stays current. Every other sign-off
+check passes. Run J met every recovery bar against run I except the drop, and run K's figures are
+within a few picoseconds and cells of run J's (runs/18-run-k.rst):
 
 - Clock tree: the tree builder padded every branch to its own latency estimate, about 100 ps past
   the deepest branch, and added 762 dummy loads. The tree stage now removes that padding and pads
@@ -73,7 +77,7 @@ reports: each SRAM's clock behind its own gate, and the core reset registered be
 | Equivalence, structure, crossings | sign-off | pass | run J |
 | DRC, LVS, routing | sign-off | pass, 0 violations | run J |
 | Hand-off views held to the rebuilt ones | sign-off | pass, 5 of 5 (LEF, two Liberty models, scan view, pin order) | run J |
-| Static IR drop | at most 2.5% per rail | **3.08% (21.5 mV) on VDD, missed**, at a row end beside an SRAM; 0.76% pilot side, 0.80% lanes, 0.84% east end, VSS 1.43% worst (run I 2.19% worst) | run J, scripts/ir_regions.py |
+| Static IR drop | at most 2.5% per rail | 1.31% (9.2 mV) on VDD, 1.43% (10.0 mV) on VSS; run J 3.08% on VDD at a row end beside an SRAM, run I 2.19% | run K, scripts/ir_regions.py |
 | Idle power | standard cells at most 15% of full load | 1.74 of 25.06 mW standard cells, 6.9% (run I 2.30 of 26.51 mW); total with SRAM estimates 1.74 of 42.46 mW, 4.1% (estimate) | run J, scripts/power_ratios.py |
 | Fifth-load power | at most 35% of full load | 7.21 of 25.06 mW standard cells, 28.8% (run I 7.98 of 26.51 mW); total with SRAM estimates 11.31 of 42.46 mW, 26.6% (estimate); sign-off's totals with the full SRAM figures in every workload, reported only: 27.36 of 51.19 mW | run J, scripts/power_ratios.py |
 | Standard-cell power by class | | runs/17-run-j.rst, scripts/power_classes.tcl | runs I and J |
