@@ -164,7 +164,8 @@ Release 1.2 recovery review
 
 A reading of the requirements, the plan, run I's record and the plan of the recovery work found
 five cases, each fixed in that plan before the work started. The runs that cover them are recorded
-in runs/17-run-j.rst.
+in runs/17-run-j.rst (run J) and runs/18-run-k.rst (run K, release 1.2, run J's flow with the grid
+fixed).
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,9 @@ in runs/17-run-j.rst.
      - scripts/scan_links.tcl on the tree databases of runs I and J, with hold buffers removed:
        links failing at FF 2,376 in run I (2,092 from the derate on unshared latency, 284 from
        skew), 8 in run J. Scan link wire 18,097 um in run I and 28,080 um in run J, which misses
-       the aim of keeping it near run I's.
+       the aim of keeping it near run I's; run K has run J's placement and restitch, and its
+       wire was not measured. Hold buffers on scan links in the final database: 8,476 in run I,
+       20 in run K (scripts/hold_buffers.tcl).
    * - PR-02
      - serious
      - Every scan flop inverts, so a restitch changes the value that each flop takes from
@@ -194,8 +197,9 @@ in runs/17-run-j.rst.
      - Each chain's order and polarity is a hand-off view (views/sylph_ce_scan.txt) written by
        ``make views``, checked against the database and held by sign-off's rebuilt check.
        Synchronizer pairs and scan-port gates keep their stitch rules.
-     - Sign-off's rebuilt check on the view: pass (5 of 5 views, the scan view among them, run J). scripts/scan_shift.sh on the final
-       netlist: 24 of 24 chains pass (run J), with every flop's state checked against the view's polarity.
+     - Sign-off's rebuilt check on the view: pass (5 of 5 views, the scan view among them, runs J
+       and K). scripts/scan_shift.sh on the final netlist: 24 of 24 chains pass (runs J and K), with
+       every flop's state checked against the view's polarity.
    * - PR-03
      - serious
      - A clock gate moved towards its loads gets its clock later, while ``scan_en`` reaches every
@@ -203,18 +207,22 @@ in runs/17-run-j.rst.
        after the tree in runs H and I, and the tree above a moved gate toggles in idle.
      - No clock gate is moved. The latency comes out of the padding and the depth of the tree
        below the gates, and the core_clk pin keeps its place in the pin order.
-     - Sign-off hold in ``shift`` mode at FF, worst at a clock gate's test pin: +20.7 ps in run J, the worst of the 157 gates (the worst shift hold at FF is +5.2 ps, from a
-       ``scan_in`` port to its first flop). Idle
-       power by class (runs/17-run-j.rst): clock tree 0.98 mW in run J against 1.53 mW in
-       run I.
+     - Sign-off hold in ``shift`` mode at FF, worst at a clock gate's test pin: +20.7 ps in run J
+       and +19.2 ps in run K, the worst of the 157 gates (the worst shift hold at FF is +5.2 ps in
+       run J and +8.1 ps in run K, from a ``scan_in`` port to its first flop). Idle power by class
+       (runs/17-run-j.rst, runs/18-run-k.rst): clock tree 0.91 mW dynamic in runs J and K against
+       1.52 mW in run I.
    * - PR-04
      - serious
      - A fallback that lets a missed bar go pending would let a release 1.2 that is not signed off
        replace a signed-off 1.1.
      - Release 1.2 is made only at SIGNOFF PASS with signoff/pending empty, otherwise 1.1 stays
        current. A missed recovery figure goes into the run record and the README.
-     - The release run on run J: SIGNOFF FAIL, 29 checks pass and the static drop fails (3.08% against 2.5%), so release
-       1.1 stays current and run J is not released.
+     - The release run on run J: SIGNOFF FAIL, 29 checks pass and the static drop fails (3.08%
+       against 2.5%), so run J was not released and 1.1 stayed current. Run K, with the grid
+       fixed: ``make signoff SIGNOFF_ARGS=--record`` and the release run from a clean checkout at
+       2bef19f with signoff/pending empty, SIGNOFF PASS in both, so run K is release 1.2. The
+       10% power aim, missed at 5.4%, is in runs/18-run-k.rst and the README.
    * - PR-05
      - serious
      - Global route read -25.6 ps at SS in run I against +1.2 ps at sign-off, and run I's tree
@@ -224,4 +232,5 @@ in runs/17-run-j.rst.
        hold buffers removed in the session. Power before routing is estimated with run I's
        activity carried onto the new nets.
      - The stage-by-stage table of runs/17-run-j.rst (tree database and global route, run I
-       against run J, with the global-route power estimate).
+       against run J, with the global-route power estimate). Run K's tree stage gave run J's
+       figures (runs/18-run-k.rst).

@@ -6,9 +6,8 @@ Sylph-CE is one flat hard block per receive antenna, 225.072 x 140.670 um, close
 register bus, scan, clocks and resets enter on the north edge. The south edge has no pins. The
 modem carries four instances. This note gives what the chip must provide and what it can rely on.
 Ports and registers are specified in the interface note (Sylph-CE interface), and the figures
-come from run J (run record Run J: power and area recovery), the candidate for release 1.2, which
-is not signed off because its static drop misses the limit. Release 1.1 (run I) stays the current
-release, and where run J's figures differ from run I's, both are given.
+come from run K (run record Run K: the grid above the SRAMs), which is release 1.2. Where its
+figures differ from those of release 1.1 (run I), both are given.
 
 Figures that rest on the SRAMs' typical-only views are marked as estimates. These are the power
 figures that include the SRAMs, the static drop, and the timing of paths through the SRAMs.
@@ -83,14 +82,17 @@ Clocks
 
 In shift mode the tester drives both clocks at 10 ns.
 
-The port budgets count from the mean clock arrival at the block's port registers, which in run J
-was 393 ps at SS, 301 ps at TT and 249 ps at FF (run I, release 1.1: 547, 400 and 317 ps). The
-chip's tree must clock the neighbors' port registers near that arrival. The models carry the
-block's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), in run J 339 to
-452 ps at SS and 220 to 273 ps at FF for ``core_clk`` (run I 468 to 609 ps and 278 to 346 ps).
-Because the port registers sit that far down the tree, the models show negative setup and large
-hold figures on the inputs against the clock pin (``pil_valid`` at SS: -189 ps setup, 288 ps
-hold).
+The port budgets count from the mean clock arrival at the block's port registers, which in run K
+is 393 ps at SS, 301 ps at TT and 249 ps at FF (run I, release 1.1: 547, 400 and 317 ps), with every
+port register within 34.9 ps of that mean at SS (sign-off's limit 47 ps). The chip's tree must
+clock the neighbors' port registers near that arrival. The models carry the block's insertion
+delay (``min_clock_tree_path`` and ``max_clock_tree_path``). For ``core_clk`` in run K it is 338 to
+418 ps at SS and 219 to 263 ps at FF (release 1.1's models: 468 to 546 ps and 278 to 330 ps), and
+for ``cfg_clk`` 99 to 106 ps at SS and 66 to 71 ps at FF. At TT, for which no model is handed
+off, a model written the same way from run K's final database (scripts/views_timing.tcl with the
+TT libraries) gives 261 to 315 ps for ``core_clk`` and 78 to 84 ps for ``cfg_clk``. Because the
+port registers sit that far down the tree, the models show negative setup and large hold figures
+on the inputs against the clock pin (``pil_valid`` at SS: -190 ps setup, 290 ps hold).
 
 Resets
 ------
@@ -226,10 +228,10 @@ The shift protocol is as follows:
   at 0.
 
 While ``scan_en`` is low, ``scan_in`` is ignored and ``scan_out`` is held low. A shift of every
-chain on the final netlist passes (24 of 24 in run J), with every flip-flop's state checked against
-the scan view. No capture mode is constrained, and no test patterns exist. In run J shift mode
-meets hold at every corner (+6.6 ps at SS, +5.2 ps at FF), and every port, the scan ports among them, has its
-buffer.
+chain on the final netlist passes (24 of 24 in run K), with every flip-flop's state checked against
+the scan view. No capture mode is constrained, and no test patterns exist. In run K shift mode
+meets hold at every corner (+10.5 ps at SS, +8.4 ps at TT, +8.1 ps at FF), and every port, the scan
+ports among them, has its buffer.
 
 Supplies and bumps
 ------------------
@@ -282,7 +284,7 @@ analysed for drop. These are estimates, because the analysis adds 3.0 mW for eac
 Power
 -----
 
-Power at TT from the testbench's three workloads on the run J database (sign-off's power runs of
+Power at TT from the testbench's three workloads on the run K database (sign-off's power runs of
 the closing ``make signoff``, read by scripts/power_ratios.py). Standard cells are sign-off's
 figures. Each SRAM is an estimate: the specification's figure (3.0 mW for each 256x128 and 1.8 mW
 for each 256x64 SRAM, given for IR at full load) scaled by its access rate in the workload over
@@ -299,10 +301,10 @@ activity on the final netlist.
      - Standard cells (mW)
      - Sign-off's total (mW, reported only)
    * - Full load
-     - 42.46
+     - 42.47
      - 17.40
-     - 25.06 (run I 26.51)
-     - 51.19
+     - 25.07 (run I 26.51)
+     - 51.20
    * - Fifth load
      - 11.31
      - 4.10

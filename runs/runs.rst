@@ -169,9 +169,9 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 0 (router and deck)
      - 8,901
      - 17-run-j.rst
-   * - Run K, candidate for release 1.2
-     - 4c10901 (built from the floorplan), 5fad903 (sign-off)
-     - GDS after the ECO stage, whole sign-off: FAIL only on the pending drop row, which no longer fails; release run not made
+   * - Run K, release 1.2
+     - 4c10901 (built from the floorplan), 5fad903 (first sign-off), 2bef19f (signed off and released)
+     - GDS after the ECO stage; whole sign-off at 5fad903 FAIL only on the pending drop row, which no longer failed; at 2bef19f sign-off PASS (29) and release run PASS (30), own checks 10 of 10
      - +10.3 (sign-off, func SS)
      - 0
      - +8.1 (shift FF)

@@ -22,38 +22,40 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), the revie
 
 ## Status
 
-Release 1.1 is the current release: the database of run I, released from commit 7685888 and
-**signed off** (SIGNOFF PASS from a clean checkout and in the release run, all ten own checks,
-runs/16-run-i.rst). It stays buildable: check out 7685888 and run `make signoff`, which builds it
-from an empty build/. Run I was rebuilt that way for the next release, and its ECO result and its
-three sign-off power runs equalled its record.
-
-Run K, the candidate for release 1.2, is built by this commit and is **not signed off**. It is
-run J's flow (below) with one fix in the power grid: the core's M5 straps now reach the first rail
-above each SRAM, which in run J was fed only at one end and gave a static drop of 3.08% on VDD
-(runs/18-run-k.rst). `make signoff SIGNOFF_ARGS=--record` from a clean checkout at commit 5fad903
-read the drop at 1.31% on VDD and 1.43% on VSS (limit 2.5%) and all ten own checks pass, but ended
-in SIGNOFF FAIL on one item, because signoff/pending still held run J's drop row, which no longer
-fails. The row is removed in this commit. The sign-off run and the release run with the empty
-pending list are still to be made; until they pass, release 1.1 stays current. Every other sign-off
-check passes. Run J met every recovery bar against run I except the drop, and run K's figures are
-within a few picoseconds and cells of run J's (runs/18-run-k.rst):
+Release 1.2 is the current release: the database of run K, released from commit 2bef19f and
+**signed off**. `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 2bef19f read SIGNOFF
+PASS (29 checks pass) with signoff/pending empty, the release run on the same checkout read SIGNOFF
+PASS (30 checks pass), and all ten own checks pass (runs/18-run-k.rst). Run K is run J's flow
+(runs/17-run-j.rst) with one fix in the power grid: the core's M5 straps now reach the first rail
+above each SRAM, which in run J was fed only at one end and gave a static drop of 3.08% on VDD.
+Against release 1.1 (run I):
 
 - Clock tree: the tree builder padded every branch to its own latency estimate, about 100 ps past
   the deepest branch, and added 762 dummy loads. The tree stage now removes that padding and pads
   from measured arrivals, drives the root from a strong buffer at the core_clk pin, and builds the
   tree of SLVT buffers and SLVT clock gates in larger clusters (flow/hooks/cts_repair.tcl,
-  flow/config.mk). The mean core_clk arrival at the port registers at SS fell from 547 to 393 ps.
+  flow/config.mk). The mean core_clk arrival at the port registers at SS fell from 547 to 393 ps,
+  and the tree, delay and balance buffers from 1,718 to 1,511.
 - Scan chains are stitched again after the tree in clock-tree order, so that a scan link joins
   flops of one leaf, or a later leaf to an earlier one (flow/scan/restitch.tcl). Hold buffers fell
-  from 11,854 to 1,991, on scan links from 8,476 to 19. The new order and polarity of every chain
-  is a hand-off view, views/sylph_ce_scan.txt.
+  from 11,854 to 2,020, on scan links from 8,476 to 20. The new order and polarity of every chain
+  is a hand-off view, views/sylph_ce_scan.txt: patterns made from release 1.1 load wrong values.
 - Hold repair has a margin for each mode (15 ps functional, 5 ps scan links), and the routed ECO
   keeps 10 ps of setup at SS.
-- Standard-cell power at full load fell by 5.5% (26.51 to 25.06 mW), short of the aim of 10%;
-  cells placed from 72,891 to 61,877 and cell area from 9,802 to 8,901 um2.
+- Standard-cell power at full load fell by 5.4% (26.51 to 25.07 mW), which meets the bar of 5% and
+  misses the aim of 10%: what is left is mostly the registers and the datapath, which the frozen
+  RTL keeps (runs/18-run-k.rst, Where the 10% aim stops). Cells placed fell from 72,891 to 61,907
+  and cell area from 9,802 to 8,902 um2.
 
-The targets table gives run J's figures, with run I's where run I is the signed-off release.
+Release 1.1 (run I, runs/16-run-i.rst) stays buildable as the earlier release: check out commit
+7685888 and run `make signoff`, which builds it from an empty build/ and signs it off. Run I was
+rebuilt that way, and its ECO result and its three sign-off power runs equalled its record.
+
+Still open: the drop at fifth load and idle is not analysed, the scan-link wire of the new chain
+order (28,080 um in run J against 18,097 um in run I) was not brought back near run I's, and the
+power figures that include the SRAMs are estimates until the SRAMs have power views.
+
+The targets table gives run K's figures, with run I's where they differ.
 
 The RTL and the outline are frozen (doc/plan.rst, Floorplan): die 225.072 x 140.670 um, core
 218.160 x 136.350 um. Two changes came after the freeze, each with its reason from run F's
@@ -62,43 +64,42 @@ reports: each SRAM's clock behind its own gate, and the core reset registered be
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per RB x lanes | at most 288 | 36.0 x 8 = 288 | bench `full_load`, run J |
-| First-estimate latency | at most 3,072/8 + 48 = 432 cycles | 407 worst over every symbol of every run | bench, run J |
-| Bench, mutants, coverage | sign-off bars | pass: mutants 29 of 30 and 18 of 20, lines 100%, branches 99.4% | run J |
-| Review faults | each caught | 14 of 14 | run J |
-| Bench on both netlists (gatesim) | sign-off | pass | run J |
-| Setup slack, func | at least 0 | +11.0 ps SS, +258.2 ps TT, +330.5 ps FF (run I +1.2 ps SS) | run J |
-| Hold slack, func and shift | at least 0 | func +22.9 ps SS, +17.4 ps TT, +10.0 ps FF; shift +6.6 ps SS, +4.7 ps TT, +5.2 ps FF | run J |
-| Port registers near the mean arrival | within 47 ps | 34.5 ps worst (run I 17.9 ps) | run J |
-| Mean core_clk arrival at the port registers | | 393 ps SS, 301 ps TT, 249 ps FF (run I 547, 400, 317 ps) | run J |
-| Clock skew | | 56.0 ps (run I 51.4 ps) | run J |
-| Clock slew at registers, TT | at most 60 ps | 49.9 ps worst (run I 44.6 ps) | run J |
-| Final netlist against the RTL (rtl) | matched | pass | run J |
-| Equivalence, structure, crossings | sign-off | pass | run J |
-| DRC, LVS, routing | sign-off | pass, 0 violations | run J |
-| Hand-off views held to the rebuilt ones | sign-off | pass, 5 of 5 (LEF, two Liberty models, scan view, pin order) | run J |
-| Static IR drop | at most 2.5% per rail | 1.31% (9.2 mV) on VDD, 1.43% (10.0 mV) on VSS; run J 3.08% on VDD at a row end beside an SRAM, run I 2.19% | run K, scripts/ir_regions.py |
-| Idle power | standard cells at most 15% of full load | 1.74 of 25.06 mW standard cells, 6.9% (run I 2.30 of 26.51 mW); total with SRAM estimates 1.74 of 42.46 mW, 4.1% (estimate) | run J, scripts/power_ratios.py |
-| Fifth-load power | at most 35% of full load | 7.21 of 25.06 mW standard cells, 28.8% (run I 7.98 of 26.51 mW); total with SRAM estimates 11.31 of 42.46 mW, 26.6% (estimate); sign-off's totals with the full SRAM figures in every workload, reported only: 27.36 of 51.19 mW | run J, scripts/power_ratios.py |
-| Standard-cell power by class | | runs/17-run-j.rst, scripts/power_classes.tcl | runs I and J |
-| Hold buffers | | 1,991, of them 19 on scan links (run I 11,854 and 8,476) | run J, scripts/hold_buffers.tcl |
-| Operand isolation | no operand toggle in an idle lane, fifth load | 0 changes, on the RTL and on the final netlist | run J, scripts/operand_isolation.py |
-| Flops behind clock gates | at least 92% | 94.97% of 8,992 | run J, scripts/gating_share.py |
-| SLVT share of cells | at most 35% | 14.27% of 61,877 (run I 11.87% of 72,891) | run J, scripts/vt_share.py |
-| Utilization at floorplan, outline | 54%, 1.6:1 | 54.1%, 1.600 | run J, scripts/check_floorplan.py |
-| Die area | at most 31,700 um2 | 31,660.9 um2 | run J |
-| Cells | 48,000 planned, synthesis at most 1.5 times | 56,453 synthesized (51,562 logic cells, 1.07 times the plan), 61,877 placed with the tree and repair (run I 72,891), cell area 8,901 um2 (run I 9,802) | run J |
-| Scan chains | under about 400 flops, one domain | 23 of 379 to 395 (core_clk), 1 of 78 (cfg_clk) | run J |
-| Scan shift through every chain | every chain shifts | 24 of 24 on the final netlist, every flop's state as the scan view gives | run J, scripts/scan_shift.sh |
-| Four-state reset | no unknown control output after reset | pass at the minimum (41 cycles) and at three edges, fails at two (12 of 12 runs as expected) | run J, tests/xreset |
+| Cycles per RB x lanes | at most 288 | 36.0 x 8 = 288 | bench `full_load`, run K |
+| First-estimate latency | at most 3,072/8 + 48 = 432 cycles | 407 worst over every symbol of every run | bench, run K |
+| Bench, mutants, coverage | sign-off bars | pass: mutants 29 of 30 and 18 of 20, lines 100%, branches 99.4% | run K |
+| Review faults | each caught | 14 of 14 | run K |
+| Bench on both netlists (gatesim) | sign-off | pass | run K |
+| Setup slack, func | at least 0 | +10.3 ps SS, +260.9 ps TT, +330.8 ps FF (run I +1.2, +252.9, +308.8 ps) | run K |
+| Hold slack, func and shift | at least 0 | func +22.9 ps SS, +16.5 ps TT, +10.0 ps FF; shift +10.5 ps SS, +8.4 ps TT, +8.1 ps FF (run I worst +6.1 ps, shift FF) | run K |
+| Port registers near the mean arrival | within 47 ps | 34.9 ps worst (run I 17.9 ps) | run K |
+| Mean core_clk arrival at the port registers | | 393 ps SS, 301 ps TT, 249 ps FF (run I 547, 400, 317 ps) | run K |
+| Clock skew | | 57.7 ps (run I 51.4 ps) | run K |
+| Clock slew at registers, TT | at most 60 ps | 50.0 ps worst (run I 44.6 ps) | run K |
+| Final netlist against the RTL (rtl) | matched | pass | run K |
+| Equivalence, structure, crossings | sign-off | pass | run K |
+| DRC, LVS, routing | sign-off | pass, 0 violations | run K |
+| Hand-off views held to the rebuilt ones | sign-off | pass, 5 of 5 (LEF, two Liberty models, scan view, pin order) | run K |
+| Static IR drop | at most 2.5% per rail | 1.31% (9.2 mV) on VDD, 1.43% (10.0 mV) on VSS (run I 2.19%; run J 3.08% on VDD at a row end beside an SRAM) | run K, scripts/ir_regions.py |
+| Idle power | standard cells at most 15% of full load | 1.74 of 25.07 mW standard cells, 6.9% (run I 2.30 of 26.51 mW, 8.7%); total with SRAM estimates 1.74 of 42.47 mW, 4.1% (estimate) | run K, scripts/power_ratios.py |
+| Fifth-load power | at most 35% of full load | 7.21 of 25.07 mW standard cells, 28.8% (run I 7.98 of 26.51 mW, 30.1%); total with SRAM estimates 11.31 of 42.47 mW, 26.6% (estimate); sign-off's totals with the full SRAM figures in every workload, reported only: 27.36 of 51.20 mW | run K, scripts/power_ratios.py |
+| Standard-cell power by class | | runs/18-run-k.rst, scripts/power_classes.tcl | runs I, J and K |
+| Hold buffers | | 2,020, of them 20 on scan links (run I 11,854 and 8,476) | run K, scripts/hold_buffers.tcl |
+| Operand isolation | no operand toggle in an idle lane, fifth load | 0 changes, on the RTL and on the final netlist | run K, scripts/operand_isolation.py |
+| Flops behind clock gates | at least 92% | 94.97% of 8,992 | run K, scripts/gating_share.py |
+| SLVT share of cells | at most 35% | 14.15% of 61,907 (run I 11.87% of 72,891) | run K, scripts/vt_share.py |
+| Utilization at floorplan, outline | 54%, 1.6:1 | 54.1%, 1.600 | run K, scripts/check_floorplan.py |
+| Die area | at most 31,700 um2 | 31,660.9 um2 | run K |
+| Cells | 48,000 planned, synthesis at most 1.5 times | 56,453 synthesized (51,562 logic cells, 1.07 times the plan), 61,907 placed with the tree and repair (run I 72,891), cell area 8,902 um2 (run I 9,802) | run K |
+| Scan chains | under about 400 flops, one domain | 23 of 379 to 395 (core_clk), 1 of 78 (cfg_clk) | run K, views/sylph_ce_scan.txt |
+| Scan shift through every chain | every chain shifts | 24 of 24 on the final netlist, every flop's state as the scan view gives | run K, scripts/scan_shift.sh |
+| Four-state reset | no unknown control output after reset | pass at the minimum (41 cycles) and at three edges, fails at two (12 of 12 runs as expected) | run K, tests/xreset |
 
-Run J is the database built with the flow of commit 4af3ca6 from the clock-tree stage on
-(synthesis and placement are the same as run I's), finished by the ECO stage, and checked from a
-clean checkout at commit 6305ef5 with `make signoff SIGNOFF_ARGS=--record`; the release run
-followed on the same checkout. Its record is runs/17-run-j.rst, and runs/signoff.csv holds the
-figures that the sign-off run wrote. Run I (runs/16-run-i.rst) is the signed-off release 1.1.
-Figures that rest on the SRAMs' typical-only views or on their specification figures (their power,
-the drop and the timing around them) are estimates.
+Run K is the database built with the flow of commit 4c10901 from the floorplan on (synthesis is the
+same as runs I and J), finished by the ECO stage, and checked from a clean checkout at commit
+2bef19f with `make signoff SIGNOFF_ARGS=--record`; the release run followed on the same checkout.
+Its record is runs/18-run-k.rst, and runs/signoff.csv holds the figures that the sign-off run
+wrote. Figures that rest on the SRAMs' typical-only views or on their specification figures (their
+power, the drop and the timing around them) are estimates.
 
 ## Tools
 
