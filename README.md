@@ -48,7 +48,7 @@ Against release 1.1 (run I):
   and cell area from 9,802 to 8,902 um2.
 
 Release 1.1 (run I, runs/16-run-i.rst) stays buildable as the earlier release: check out commit
-7685888 and run `make signoff`, which builds it from an empty build/ and signs it off. Run I was
+7685888 and run `make signoff`, which builds it from an empty build/ and runs its whole sign-off. Run I was
 rebuilt that way, and its ECO result and its three sign-off power runs equalled its record.
 
 Still open: the drop at fifth load and idle is not analysed, the scan-link wire of the new chain
