@@ -187,9 +187,9 @@ fixed).
      - scripts/scan_links.tcl on the tree databases of runs I and J, with hold buffers removed:
        links failing at FF 2,376 in run I (2,092 from the derate on unshared latency, 284 from
        skew), 8 in run J. Scan link wire 18,097 um in run I and 28,080 um in run J, which misses
-       the aim of keeping it near run I's; run K has run J's placement and restitch, and its
-       wire was not measured. Hold buffers on scan links in the final database: 8,476 in run I,
-       20 in run K (scripts/hold_buffers.tcl).
+       the aim of keeping it near run I's; run K's restitch logged the same 28,080 um. Hold
+       buffers on scan links in the final database: 8,476 in run I, 20 in run K
+       (scripts/hold_buffers.tcl).
    * - PR-02
      - serious
      - Every scan flop inverts, so a restitch changes the value that each flop takes from

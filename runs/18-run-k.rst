@@ -282,5 +282,5 @@ What was not checked
 --------------------
 
 - The drop at fifth load and idle.
-- The scan-link wire was not measured on run K; run J read 28,080 um against run I's 18,097 um,
-  and run K's placement and restitch are run J's.
+- The scan-link wire was not brought back near run I's: the tree stage's restitch logged 18,097 um
+  before and 28,080 um after in run K (FLW-0438), as in run J.

@@ -52,7 +52,7 @@ Release 1.1 (run I, runs/16-run-i.rst) stays buildable as the earlier release: c
 rebuilt that way, and its ECO result and its three sign-off power runs equalled its record.
 
 Still open: the drop at fifth load and idle is not analysed, the scan-link wire of the new chain
-order (28,080 um in run J against 18,097 um in run I) was not brought back near run I's, and the
+order (28,080 um in run K, as in run J, against 18,097 um in run I) was not brought back near run I's, and the
 power figures that include the SRAMs are estimates until the SRAMs have power views.
 
 The targets table gives run K's figures, with run I's where they differ.
