@@ -87,33 +87,134 @@ $(eval $(call stage,route,grt,flow/config.mk $(ROUTE_INPUTS),do-5_2_route do-5_3
 $(eval $(call stage,final,eco,flow/config.mk $(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb;))
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb))
 
+# ECO (REVISION 2)
+# Revision 2 is a functional ECO on release 1.2's routed database. Its RTL and test changes are
+# patches in eco/, applied to a copy under build/eco/src so that rtl/ and tests/ keep building and
+# signing off release 1.2. Each step below has a key like the stages above, and the ECO's
+# synthesis writes a flow variant of its own, so release 1.2's netlist and stamps stay as they are.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_RESULTS := $(WORK)/results/asap7/sylph_ce/eco
+ECO_STAMPS  := $(WORK)/stamps_eco
+ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+               WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco VERILOG_FILES='$(ECO_RTL)' \
+               DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+
+# A step runs again when the hash of its inputs, of the steps before it and of the tools differs
+# from its key.
+define eco_step
+.PHONY: $(1)
+$(1): $(2)
+	@key=$$$$( { for step in $(2); do cat $(ECO_STAMPS)/$$$$step.key $(STAMPS)/$$$$step.key 2>/dev/null; done; \
+	  echo "$(KEY_TEXT)"; \
+	  for file in $(3); do if [ -f $$$$file ]; then sha256sum $$$$file; else echo "missing $$$$file"; fi; done; } \
+	  | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ "$$$$key" = "$$$$(cat $(ECO_STAMPS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  mkdir -p $(ECO_STAMPS) $(ECO_RESULTS); rm -f $(ECO_STAMPS)/$(1).key; \
+	  $(5); \
+	  echo $$$$key > $(ECO_STAMPS)/$(1).key; \
+	fi
+endef
+
+# The copy is made afresh each time, from relative paths, so that a fault planted in rtl/ reaches
+# the ECO's bench.
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tests model $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/tests.patch
+
+$(eval $(call eco_step,eco-synth,eco-src,$(ECO_RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc,\
+  $(ECO_RESULTS)/1_2_yosys.v,$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth))
+
+# The patch starts from release 1.2's final database as make rebuilds it, and from its committed
+# scan view, which the release's rebuilt check holds to that database.
+ECO_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_PATCH  = $(PYTHON) flow/eco/compare.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_LIB) \
+             $(ECO_RESULTS)/eco_patch.json && \
+             cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
+             openroad -python -no_splash -exit flow/eco/patch_db.py $(RESULTS)/6_final.odb \
+             $(ECO_RESULTS)/eco_patch.json views/sylph_ce_scan.txt $(ECO_RESULTS)/eco_1_patched.odb $(ECO_RESULTS) \
+             2>&1 | tee $(ECO_RESULTS)/eco_1_patch.log && \
+             $(PYTHON) flow/eco/frozen.py $(ECO_RESULTS)/eco_cells.txt $(ECO)/sylph_ce_eco.frozen.toml
+
+# The ECO's [frozen] table is generated from the patch and committed; eco-frozen-commit renews it.
+.PHONY: eco-frozen eco-frozen-commit
+eco-frozen: eco-patch
+	diff -u signoff/sylph_ce_eco.frozen.toml $(ECO)/sylph_ce_eco.frozen.toml
+
+eco-frozen-commit: eco-patch
+	cp $(ECO)/sylph_ce_eco.frozen.toml signoff/sylph_ce_eco.frozen.toml
+
+$(eval $(call eco_step,eco-patch,eco-synth final,flow/eco/compare.py flow/eco/patch_db.py flow/eco/frozen.py \
+  views/sylph_ce_scan.txt,$(ECO_RESULTS)/eco_1_patched.odb,$(ECO_PATCH)))
+
+$(eval $(call eco_step,eco-place,eco-patch,flow/eco/place.tcl,$(ECO_RESULTS)/eco_2_placed.odb,\
+  $(ECO_ORFS) run RUN_SCRIPT=flow/eco/place.tcl RUN_LOG_NAME_STEM=eco_2_place))
+
+# The routing method's trial on release 1.2's final database: one buffer on one net, routed in the
+# scratch session, with the other nets' wiring compared afterwards.
+.PHONY: eco-trial
+eco-trial: final
+	mkdir -p $(ECO)/trial
+	ECO_WORK=$(CURDIR)/$(ECO)/trial ECO_BASE=$(CURDIR)/$(RESULTS)/6_final.odb \
+	  openroad -no_splash -exit flow/eco/trial_buffer.tcl 2>&1 | tee $(ECO)/trial/trial.log
+
+# Only the changed nets are routed, in a scratch session that holds every other net.
+ECO_ROUTE = flow/eco/route.sh $(ECO_RESULTS) eco_2_placed.odb eco_nets.txt eco_cells.txt eco_3_routed.odb $(NUM_CORES)
+
+$(eval $(call eco_step,eco-route,eco-place,flow/eco/route.sh flow/eco/route_changed.tcl flow/eco/wires.tcl,\
+  $(ECO_RESULTS)/eco_3_routed.odb,$(ECO_ROUTE)))
+
 # SIGN-OFF
 # The verdict is the last line of the output. Every verdict other than FAIL and ERROR exits 0, so the
 # line itself is checked too.
 verdict = mkdir -p $(dir $(2)); signoff run $(CONFIG) $(1) -j $(NUM_CORES) --out $(2) 2>&1 | tee $(2).log; \
   tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
-.PHONY: lint-signoff early signoff
+.PHONY: lint-signoff lint-signoff-eco early signoff signoff-base signoff-eco
 lint-signoff:
 	$(call verdict,--only lock$(,)design$(,)bench$(,)mutants$(,)coverage,$(BUILD)/ci/signoff)
+
+lint-signoff-eco: eco-src
+	$(MAKE) --no-print-directory CONFIG=signoff/sylph_ce_eco.toml verdict-eco-lint
+
+.PHONY: verdict-eco-lint
+verdict-eco-lint:
+	$(call verdict,--only lock$(,)design$(,)bench,$(BUILD)/ci/signoff_eco)
 
 early: globalplace
 	$(call verdict,--early $(PLACED),$(BUILD)/ci/early)
 
-# The whole sign-off (SIGNOFF_ARGS=--record renews runs/signoff.csv), then the idle and fifth-load
-# power runs and the project's own checks. These run even after a failing verdict, and the target
-# fails if any of them does.
-signoff: final power-check views
-	mkdir -p $(BUILD)/signoff
+# The whole sign-off (SIGNOFF_ARGS=--record renews runs/signoff.csv): release 1.2, then the ECO
+# of revision 2, each with its idle and fifth-load power runs and the project's own checks. These
+# run even after a failing verdict, and the target fails if any of them does.
+signoff: signoff-base signoff-eco
+
+define full_signoff
+	mkdir -p $(2)
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(BUILD)/signoff/sylph_ce 2>&1 | tee $(BUILD)/signoff/sylph_ce.log || status=1; \
+	signoff run $(1) $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(2)/$(3) 2>&1 | tee $(2)/$(3).log || status=1; \
 	for load in fifth_load idle; do \
-	  signoff run $(CONFIG) --only power -D load=$$load -j $(NUM_CORES) --out $(BUILD)/signoff/power_$$load \
-	    2>&1 | tee $(BUILD)/signoff/power_$$load.log || status=1; \
+	  signoff run $(1) --only power -D load=$$$$load -j $(NUM_CORES) --out $(2)/power_$$$$load \
+	    2>&1 | tee $(2)/power_$$$$load.log || status=1; \
 	done; \
-	scripts/own_checks.sh $(RESULTS) $(BUILD)/signoff $(BUILD)/own || status=1; \
-	tail -n 1 $(BUILD)/signoff/sylph_ce.log; \
-	exit $$status
+	$(5) scripts/own_checks.sh $(4) $(2) $(2)/own || status=1; \
+	tail -n 1 $(2)/$(3).log; \
+	exit $$$$status
+endef
+
+signoff-base: final power-check views
+	$(call full_signoff,$(CONFIG),$(BUILD)/signoff,sylph_ce,$(RESULTS),)
+
+signoff-eco: eco-final eco-views
+	$(call full_signoff,signoff/sylph_ce_eco.toml,$(BUILD)/signoff_eco,sylph_ce_eco,$(ECO_RESULTS),\
+	  SIGNOFF_NAME=sylph_ce_eco DESIGN_JSON=eco/design.json)
 
 , := ,
 
@@ -144,7 +245,7 @@ cases:
 floorplan-check: globalplace
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(PLACED) flow/config.mk
 
-ci: model-tests cases lint-signoff globalplace early floorplan-check power-check
+ci: model-tests cases lint-signoff lint-signoff-eco globalplace early floorplan-check power-check
 
 .PHONY: clean
 clean:
@@ -184,3 +285,17 @@ views-commit: views
 	mkdir -p views
 	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
 	cp $(BUILD)/views/pin_order.rst doc/pin_order.rst
+
+# The ECO keeps release 1.2's abstract and pin order, which its rebuilt check holds, and commits its
+# own models and scan view under views/eco.
+ECO_COMMITTED_VIEWS := sylph_ce_slow.lib sylph_ce_fast.lib sylph_ce_scan.txt
+
+.PHONY: eco-views eco-views-commit
+eco-views: eco-final
+	scripts/views.sh $(ECO_RESULTS) $(ECO)/views
+	openroad -python -no_splash -exit scripts/pin_order.py $(ECO_RESULTS)/6_final.odb constraints/func.sdc \
+	  $(ECO)/views/pin_order.rst
+
+eco-views-commit: eco-views
+	mkdir -p views/eco
+	cp $(addprefix $(ECO)/views/,$(ECO_COMMITTED_VIEWS)) views/eco/

@@ -8,6 +8,10 @@ port and register, and the outcome wherever two requests can meet on one address
 The arithmetic and the schedule are in the plan (doc/plan.rst), the multiplier in
 doc/multiplier.rst.
 
+The note covers revisions 1 (release 1.2) and 2 of the block. Revision 2 differs only in the
+``ID`` value and in two fields of ``ACTIVE`` that fix the winning candidate (section Registers).
+Every port is the same in both.
+
 Ports
 -----
 
@@ -210,8 +214,11 @@ symbol's item sequence and ``S`` the symbol's start edge (plan, section Schedule
 estimates with gaps that depend only on ``R``.
 
 ``est_port``, ``est_sym`` and ``est_rb`` repeat the received tags (``est_rb`` is an absolute RB).
-``est_win`` and ``est_err`` are those of the estimate's RB group. Between estimates every ``est_``
-output other than ``est_valid`` holds its last value.
+``est_win`` and ``est_err`` are the set number and the group error of the winner of the
+estimate's RB group (plan, section Groups and selection). ``est_win`` is the set that the symbol
+latched from ``ACTIVE`` for the winning candidate, not the candidate index, also when revision 2
+fixes the candidate. Between estimates every ``est_`` output other than ``est_valid`` holds its
+last value.
 
 Reach-back
 ----------
@@ -256,14 +263,13 @@ registers are acknowledged and have no effect.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5943_0001
+     - 0x5943_0001, revision 2 0x5943_0002
      - Block identifier and revision
    * - 0x01
      - ``ACTIVE``
      - RW, held
      - 0x0000_3210
-     - Set number of candidate 0 in [2:0], candidate 1 in [6:4], candidate 2 in [10:8],
-       candidate 3 in [14:12]
+     - Candidate sets and, in revision 2, the fixed candidate (table below)
    * - 0x02
      - ``STATUS``
      - RO, W1C
@@ -296,6 +302,44 @@ registers are acknowledged and have no effect.
      - 0
      - The 192-bit filter word, ``COEF_DATAk`` holding bits ``[32 k + 31 : 32 k]``
 
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - ``ACTIVE``
+     - Reset
+     - Revision
+     - Meaning
+   * - [2:0]
+     - 0
+     - 1 and 2
+     - Set number of candidate 0
+   * - [6:4]
+     - 1
+     - 1 and 2
+     - Set number of candidate 1
+   * - [10:8]
+     - 2
+     - 1 and 2
+     - Set number of candidate 2
+   * - [14:12]
+     - 3
+     - 1 and 2
+     - Set number of candidate 3
+   * - [16]
+     - 0
+     - 2
+     - ``FIX``, fixed-candidate mode (plan, section Groups and selection)
+   * - [21:20]
+     - 0
+     - 2
+     - ``FIX_CAND``, the fixed candidate, 0 to 3
+
+In revision 1, bits [21:16] of ``ACTIVE`` read as zero and writes to them are ignored, so the
+register reads back under the mask 0x0000_7777. Revision 2 stores and returns ``FIX`` and
+``FIX_CAND``, and the mask is 0x0031_7777. A write with bits [21:16] at zero has the same effect in
+both revisions.
+
 The filter word holds tap ``t`` (0 to 7) in bits ``[24 t + 23 : 24 t]``, with the real part in the
 low 12 bits and the imaginary part in the high 12 bits, both two's complement with 10 fractional
 bits. The coefficient store cannot be read back.
@@ -308,8 +352,8 @@ port-symbol (9,900 cycles at 273 RBs). Every other write and every read complete
 while a symbol runs.
 
 The active set and the coefficients used by a symbol are those committed before its first pilot
-is sampled. A symbol latches ``ACTIVE`` at its first pilot. A commit happens only in a cycle
-in which the receiver samples no pilot.
+is sampled. A symbol latches the whole of ``ACTIVE`` at its first pilot. A commit happens only in
+a cycle in which the receiver samples no pilot.
 
 If the request falls before a held write has been committed (only possible through a
 ``cfg_rst_n``), the core discards the write. The core sees the fall through a two-flop

@@ -10,6 +10,11 @@ sends them east. The block is closed flat on ASAP7 at 1.0625 GHz with four 256x1
 256x64 SRAM macros. Ports, registers and the handshake rules are in doc/interface.rst, the
 multiplier in doc/multiplier.rst, and the results of the design review in doc/design_review.rst.
 
+Release 1.2 is revision 1 of the block. Revision 2 adds a fixed-candidate mode, in which firmware
+pins the filter choice for lab bring-up and conformance testing (section Groups and selection), and
+reads a new value from the ``ID`` register. It is built as a functional ECO on release 1.2's routed
+layout and has its own sign-off configuration. The rest of this plan holds for both revisions.
+
 .. include:: multiplier.rst
 
 Numbers
@@ -145,6 +150,24 @@ pilot's squared error to the candidate's group sum. The winner is the candidate 
 the lowest index on a tie. ``est_win`` is the winner's set number from the latched ``ACTIVE``
 register and ``est_err`` its sum. Pass 2 of the group computes every RE of the group's RBs with
 the winner's filters.
+
+In revision 2 a symbol can run with a fixed candidate instead. If the symbol latched ``ACTIVE``
+with ``FIX`` set, every RB group of the symbol takes candidate ``FIX_CAND`` as its winner, whatever
+the group sums. Pass 1 still runs all four candidates and forms their sums, so the schedule,
+the credits, the latency and the switching activity are those of free selection. ``est_win``,
+``est_err`` and pass 2 then follow the fixed winner as above. With ``FIX`` clear, revision 2 is
+bit-exact with revision 1.
+
+The winner is resolved in two steps, candidate 0 against 1 and 2 against 3, then the two pair
+winners against each other, and is kept in one register for even and one for odd groups, because
+pass 2 of a group still runs while the next group resolves. In revision 2 the register file
+(``reg_file``) keeps ``FIX`` and ``FIX_CAND`` in ``ACTIVE``. The schedule (``sched``) stores them in
+each symbol's context beside the latched candidate sets and hands them on with every finishing
+item. For a group of a fixed symbol the error select (``err_select``) takes both pair picks and the
+final pick from ``FIX_CAND``, so the set and the sum of that candidate pass through the same
+multiplexers as a free winner. The fixed winner is therefore what both winner registers hold, and
+it reaches the pass-2 filter address, ``est_win`` and ``est_err`` alike. The change adds about 26
+flip-flops, 3 in the register file, 9 in the schedule and 14 in the error select.
 
 Schedule
 --------

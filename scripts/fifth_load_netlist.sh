@@ -68,8 +68,8 @@ unordered=$(echo "$cells" | grep -E '^(DFF|DHL|DLL|SDF)' | grep -v '_ordered$')
 [ -z "$unordered" ] || fail "no ordered model for the flops $(echo $unordered)"
 
 # BUILD
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+mapfile -t bench < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["files"]))')
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["clocks"][0]["period_ns"])')
 [ ${#bench[@]} -gt 0 ] && [ -n "$period" ] || fail "no bench or core_clk period in design.json"
 
 rm -rf "$out/obj"

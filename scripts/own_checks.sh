@@ -5,6 +5,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 results=$(realpath -m "${1:-$root/build/flow/results/asap7/sylph_ce/base}")
 signoff_out=$(realpath -m "${2:-$root/build/signoff}")
 out=$(realpath -m "${3:-$root/build/own}")
+# The ECO's checks name its sign-off configuration and design file.
+name=${SIGNOFF_NAME:-sylph_ce}
+export DESIGN_JSON=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 cd "$root"
 
@@ -46,9 +49,9 @@ check operand_isolation python3 scripts/operand_isolation.py "$out/isolation/lan
 check operand_isolation_netlist scripts/fifth_load_netlist.sh "$final" "$out/isolation_netlist"
 
 # SIGN-OFF FIGURES
-check power_ratios python3 scripts/power_ratios.py "$signoff_out/sylph_ce/report.json" \
+check power_ratios python3 scripts/power_ratios.py "$signoff_out/$name/report.json" \
   "$signoff_out/power_fifth_load/report.json" "$signoff_out/power_idle/report.json"
-check ir_regions python3 scripts/ir_regions.py "$signoff_out/sylph_ce" "$final"
+check ir_regions python3 scripts/ir_regions.py "$signoff_out/$name" "$final"
 
 echo
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"

@@ -21,7 +21,7 @@ kit_cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 # The kit's clock-gate model passes an unknown enable on as an unknown clock edge, which a register
 # takes as a rising edge. The strict model gives no edge instead, so only it shows a gate that is
 # not forced open during reset.
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+rtl=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))') \
   || fail "cannot read design.json"
 memories="tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v"
 
