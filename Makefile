@@ -157,6 +157,41 @@ $(eval $(call eco_step,eco-patch,eco-synth final,flow/eco/compare.py flow/eco/pa
 $(eval $(call eco_step,eco-place,eco-patch,flow/eco/place.tcl,$(ECO_RESULTS)/eco_2_placed.odb,\
   $(ECO_ORFS) run RUN_SCRIPT=flow/eco/place.tcl RUN_LOG_NAME_STEM=eco_2_place))
 
+# HOLD
+# The new scan links and the short paths into added registers take hold buffers on the patch's own
+# nets (flow/eco/hold.tcl). The buffered database is placed and routed again by the same steps, in
+# a variant folder of its own.
+ECO_HOLD_RESULTS := $(WORK)/results/asap7/sylph_ce/eco_hold
+ECO_HOLD = rm -rf $(ECO_HOLD_RESULTS) && \
+           ECO_HOLD_DIR=$(CURDIR)/$(ECO_HOLD_RESULTS) $(ECO_ORFS) run RUN_SCRIPT=flow/eco/hold.tcl \
+             RUN_LOG_NAME_STEM=eco_4_hold && \
+           if [ -s $(ECO_HOLD_RESULTS)/eco_cells.txt ]; then \
+             $(subst FLOW_VARIANT=eco,FLOW_VARIANT=eco_hold,$(ECO_ORFS)) run RUN_SCRIPT=flow/eco/place.tcl \
+               RUN_LOG_NAME_STEM=eco_2_place && \
+             flow/eco/route.sh $(ECO_HOLD_RESULTS) eco_2_placed.odb eco_nets.txt eco_cells.txt eco_3_routed.odb \
+               $(NUM_CORES) && \
+             cp $(ECO_HOLD_RESULTS)/eco_3_routed.odb $(ECO_RESULTS)/eco_4_held.odb; \
+           else \
+             cp $(ECO_RESULTS)/eco_3_routed.odb $(ECO_RESULTS)/eco_4_held.odb; \
+           fi
+
+$(eval $(call eco_step,eco-hold,eco-route,flow/eco/hold.tcl flow/eco/hold_apply.tcl flow/eco/place.tcl \
+  flow/eco/route.sh flow/eco/route_changed.tcl flow/eco/wires.tcl,$(ECO_RESULTS)/eco_4_held.odb,$(ECO_HOLD)))
+
+# REPAIR
+# The ECO's routed database goes through release 1.2's own routed repair (same-footprint Vt swaps
+# for setup, slew and hold), read from 5_3_fillcell.odb and 5_route.sdc of the ECO's variant, and
+# then through the same final stage.
+ECO_REPAIR = cp $(ECO_RESULTS)/eco_4_held.odb $(ECO_RESULTS)/5_3_fillcell.odb && \
+             cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc && \
+             $(ECO_ORFS) run RUN_SCRIPT=flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(eval $(call eco_step,eco-repair,eco-hold,$(ECO_INPUTS),$(ECO_RESULTS)/5_4_eco.odb,$(ECO_REPAIR)))
+
+$(eval $(call eco_step,eco-final,eco-repair,flow/config.mk $(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,\
+  cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
+  $(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
 # The routing method's trial on release 1.2's final database: one buffer on one net, routed in the
 # scratch session, with the other nets' wiring compared afterwards.
 .PHONY: eco-trial
@@ -194,7 +229,7 @@ early: globalplace
 # The whole sign-off (SIGNOFF_ARGS=--record renews runs/signoff.csv): release 1.2, then the ECO
 # of revision 2, each with its idle and fifth-load power runs and the project's own checks. These
 # run even after a failing verdict, and the target fails if any of them does.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco eco-power-fixed
 
 define full_signoff
 	mkdir -p $(2)
@@ -289,6 +324,15 @@ views-commit: views
 # The ECO keeps release 1.2's abstract and pin order, which its rebuilt check holds, and commits its
 # own models and scan view under views/eco.
 ECO_COMMITTED_VIEWS := sylph_ce_slow.lib sylph_ce_fast.lib sylph_ce_scan.txt
+
+# Full-load power of revision 2 with FIX set (candidate 3 for every group), for the record.
+.PHONY: eco-power-fixed
+eco-power-fixed: eco-final eco-src
+	rm -rf $(ECO)/cases_fixed
+	$(PYTHON) scripts/fixed_load_case.py $(ECO_SRC) 3 $(ECO)/cases_fixed
+	signoff run signoff/sylph_ce_eco.toml --only power -D cases=$(ECO)/cases_fixed -j $(NUM_CORES) \
+	  --out $(BUILD)/signoff_eco/power_fixed 2>&1 | tee $(BUILD)/signoff_eco/power_fixed.log
+	tail -n 1 $(BUILD)/signoff_eco/power_fixed.log | grep -q '^SIGNOFF PARTIAL'
 
 .PHONY: eco-views eco-views-commit
 eco-views: eco-final

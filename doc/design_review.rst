@@ -234,3 +234,76 @@ fixed).
      - The stage-by-stage table of runs/17-run-j.rst (tree database and global route, run I
        against run J, with the global-route power estimate). Run K's tree stage gave run J's
        figures (runs/18-run-k.rst).
+
+Release 1.3 job review
+----------------------
+
+A reading of the requirements, the specification, the RTL of ``reg_file``, ``sched`` and
+``err_select``, release 1.2's sign-off configuration, the routed ECO stage's record
+(runs/12-eco-stage.rst) and the plan of the revision 2 ECO found five serious cases, each fixed in
+that plan before the work started. The runs that cover them are recorded in runs/19-eco-rev2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER-01
+     - serious
+     - Routing the patch incrementally on the database crashed twice on this design (run F: a
+       connectivity break on ``est_err[4]``; run G: 52 torn nets, 7,541 broken nets, 30 GB and a
+       segmentation fault), which is why the routed ECO stage adds and moves no cell.
+     - A routing method is proved first on release 1.2's database with a one-buffer patch: a
+       scratch session from the DEF in which every other net is held as special wiring, only the
+       changed nets are routed, and their wires are copied back into the patched database.
+       Held nets with wires over an added cell, and those the router names in a violation, are
+       torn and routed again with the changed nets.
+     - TRIAL_AND_ROUTE
+   * - ER-02
+     - serious
+     - The ``regs`` case writes 0xFFFF_FFFF to ``ACTIVE`` and expects 0x7777 back. Revision 2
+       reads 0x0031_7777, so ``regs`` would fail on every netlist and no review fault could be
+       caught over a failing bench.
+     - The test patch changes the model's ``ACTIVE`` mask and ID, and with them the ``regs``
+       read-back and the ID reads of ``regs``, ``reset_core`` and ``reset_both``. No other line
+       of the existing cases changes.
+     - REGS
+   * - ER-03
+     - serious
+     - ``est_win`` carries the winner's set number, not its index. With sets (6, 4, 5, 7) and
+       ``FIX_CAND`` 2, RTL that overrides the picks sends 5, while a model written from the
+       winner's index expects 2. With the reset ``ACTIVE`` of 0x3210 the two agree, so a test
+       on reset sets would not see it.
+     - Fixed mode sends the set of candidate ``FIX_CAND`` as latched and that candidate's group
+       error. The ``fixed`` case runs with sets 6, 4, 5 and 7.
+     - FIXED
+   * - ER-04
+     - serious
+     - Synthesis puts every group of four or more flops with one enable behind its own gate and
+       drops the enable from their D logic. A new flop copied with its D cone but clocked like its
+       unit loads at every edge, and equivalence fails at it. New flops beside ``r1_par`` make a
+       new gate, which frozen ``clock_tree`` fails.
+     - Each new flop hangs on the leaf of release 1.2's gate for its group, found by comparing the
+       gates' enables between the netlists. The three new flops of the ``r1`` group, which release
+       1.2 clocks freely, take their enable as a D-side multiplexer, so no gate is added.
+     - EQUIV
+   * - ER-05
+     - serious
+     - The review faults patch rtl/ in a copy of the project, but the ECO's bench reads the
+       patched copy already built under build/eco/, so every fault would leave the bench passing.
+     - Each fault of the ECO configuration runs ``make eco-src``, which copies the faulted rtl/
+       and applies eco/rtl.patch over it with relative paths. eco/rtl.patch applies over each of
+       the 14 fault patches.
+     - FAULTS
+
+The minor points were folded into the job: the ECO configuration has its own locked limits file
+with the block's limits; the registers to patch come from a register-by-register comparison of the
+two netlists (``reg_if``'s ``rdata_hold`` changes through the ID and ``ACTIVE`` read-back); new flops
+join ``core_clk`` chains near their unit and never the ``cfg_clk`` chain; the ECO's synthesis writes
+a flow variant of its own; ``make signoff`` covers the ECO; new cells may be resized and buffered
+while start cells take only Vt swaps; the rerouted-net bound allows for torn neighbours; the
+documents describe both revisions; ``fixed`` is the bench's twelfth and last run.

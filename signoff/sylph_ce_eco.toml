@@ -4,14 +4,38 @@ include = ["signoff/sylph_ce_eco.limits.toml", "signoff/sylph_ce.power.toml", "s
 name = "sylph_ce_eco"
 design = "eco/design.json"
 
-# The power workload is the full-load run; the idle and fifth-load power runs swap it with -D load=NAME.
+# The power workload is the full-load run; the idle and fifth-load power runs swap it with -D load=NAME,
+# and the full-load run with FIX set reads its case from -D cases=DIR (make eco-power-fixed).
 [vars]
 load = "full_load"
+cases = "build/eco/src/tests/cases"
 
 [files]
 synth = "build/flow/results/asap7/sylph_ce/eco/1_2_yosys.v"
 odb = "build/flow/results/asap7/sylph_ce/eco/6_final.odb"
 gds = "build/flow/results/asap7/sylph_ce/eco/6_final.gds"
+
+# ECO TARGETS
+# Set from the patch before routing. The new netlist's cones hold 712 cells, with 26 added
+# registers and 7 cells of D-side enables: 745 cells. The routed repair only swaps Vt, and 40 cells
+# are left for hold buffers. The sweep removes the 458 gates of the old cones that drive nothing.
+# Routing rewires the 1,064 nets of the patch, drops the 458 nets of removed cells and tears held
+# nets over added cells or named by the router, and no other net: 2,400 in all.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 785
+
+[[goal]]
+figure = "cells_removed"
+max = 458
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2400
 
 # MODES
 [[mode]]
@@ -65,7 +89,7 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 # POWER
 [power]
-workload = "+test=$load +cases=build/eco/src/tests/cases"
+workload = "+test=$load +cases=$cases"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 

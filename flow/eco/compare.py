@@ -260,9 +260,10 @@ def main():
             outputs_changed.append(port)
 
     # PATCH
-    # Changed and added registers take their D cone from the new netlist. An added register whose
-    # gate in the new netlist has no equal among the old gates keeps the clock of an old register
-    # of its group and gets the rest of its enable as a D-side multiplexer.
+    # Changed and added registers take their D cone from the new netlist. An added register lists
+    # the old registers whose gates give its enable, and takes its clock from one of them. Where no
+    # old gate equals its gate in the new netlist, it takes the clock of the old registers of the
+    # outer gates and gets the rest of its enable as a D-side multiplexer.
     patch = {"changed": {}, "added": {}, "removed": removed, "outputs_changed": outputs_changed,
              "cells": {}, "boundary": {}}
     cone_cells = set()
@@ -281,24 +282,24 @@ def main():
     old_gate_enable = {}
     for name in old.flops:
         root, _, enable, chain = sim_old.next_state(old.flops[name])
-        old_gate_enable.setdefault((root, tuple(chain)), (enable, name))
+        old_gate_enable.setdefault((root, tuple(chain)), (enable, []))[1].append(name)
 
     for name in added:
         inst = new.flops[name]
         root, _, enable, chain = sim_new.next_state(inst)
         entry = {"new": inst, "d": new.cells[inst][1]["D"], "reference": None, "mux_enable": None}
-        for (old_root, old_chain), (old_enable, old_name) in old_gate_enable.items():
+        for (old_root, old_chain), (old_enable, old_names) in old_gate_enable.items():
             if old_root == root and old_enable == enable:
-                entry["reference"] = old_name
+                entry["reference"] = sorted(old_names)
                 entry["gates"] = list(old_chain)
                 break
         if entry["reference"] is None:
             # the innermost new gate becomes a D-side enable over an old register's clock
             inner = chain[0]
             inner_enable = sim_new.net(new.cells[inner][1]["ENA"])
-            for (old_root, old_chain), (old_enable, old_name) in old_gate_enable.items():
+            for (old_root, old_chain), (old_enable, old_names) in old_gate_enable.items():
                 if old_root == root and (old_enable & inner_enable) == enable:
-                    entry["reference"] = old_name
+                    entry["reference"] = sorted(old_names)
                     entry["gates"] = list(old_chain)
                     entry["mux_enable"] = new.cells[inner][1]["ENA"]
                     entry["new_gate"] = inner

@@ -68,20 +68,12 @@ def new_net(name):
 
 
 # ADDED REGISTERS
-# An added register takes the clock and scan enable of the start register nearest to its group's
-# other registers, so that it hangs on the leaf of run K's gate for that group.
-reference_groups = defaultdict(list)
-for name, entry in patch["added"].items():
-    reference_groups[entry["reference"]].append(name)
-
+# Clock and scan enable are connected once the added registers have their places.
 added_flops = {}
 for name, entry in sorted(patch["added"].items()):
-    reference = registers[entry["reference"]]
     flop = odb.dbInst_create(block, master(FLOP_MASTER), escaped(entry["new"]))
     if flop is None:
         raise SystemExit(f"instance {entry['new']} exists")
-    flop.findITerm("CLK").connect(pin_net(reference, "CLK"))
-    flop.findITerm("SE").connect(pin_net(reference, "SE"))
     qn = new_net(name + "_QN")
     flop.findITerm("QN").connect(qn)
     registers[name] = flop
@@ -225,9 +217,27 @@ unplaced = [inst.getName() for inst in added_cells if inst.getPlacementStatus() 
 if unplaced:
     raise SystemExit(f"added cells without a position: {unplaced[:5]}")
 
+# CLOCK
+# An added register takes the clock and scan enable of the nearest start register whose gates give
+# its enable, so that it hangs on a leaf of release 1.2's gate for its group close to its place.
+def distance(a, b):
+    (ax, ay), (bx, by) = center(a), center(b)
+    return abs(ax - bx) + abs(ay - by)
+
+
+for name, flop in sorted(added_flops.items()):
+    candidates = [registers[other] for other in patch["added"][name]["reference"] if other in registers]
+    if not candidates:
+        raise SystemExit(f"no start register gives the clock of {name}")
+    reference = min(candidates, key=lambda other: distance(other, flop))
+    flop.findITerm("CLK").connect(pin_net(reference, "CLK"))
+    flop.findITerm("SE").connect(pin_net(reference, "SE"))
+
 # SCAN
-# An added register enters the core_clk chain of the nearest start register, just ahead of it,
-# while that chain stays within its length.
+# An added register enters a core_clk chain just ahead of a start register on its own clock net
+# whose predecessor in the chain is on that net too, so that both new links stay within one leaf.
+# Failing that, it goes ahead of the nearest register on its clock net, or else of the nearest
+# core_clk register. No chain grows past its limit.
 chains = {}
 chain_of = {}
 clock_of = {}
@@ -238,23 +248,41 @@ for line in open(scan_view):
     elif fields and fields[0] == "flop":
         chain_of[fields[4]] = int(fields[1])
         clock_of[fields[4]] = fields[2]
+
+
+def predecessor(flop):
+    net = flop.findITerm("SI").getNet()
+    for _ in range(20):
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("SDFH"):
+            return inst
+        inputs = [it for it in inst.getITerms() if it.isInputSignal() and it.getNet()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
 stitched = []
 for name, flop in sorted(added_flops.items()):
-    fx, fy = center(flop)
-    best = None
+    clock = flop.findITerm("CLK").getNet().getName()
+    ranked = []
     for other, chain in chain_of.items():
         if clock_of[other] != "core_clk" or chains[chain] >= MAX_CHAIN:
             continue
         inst = block.findInst(escaped(other))
         if inst is None:
             raise SystemExit(f"scan view names {other}, which the database lacks")
-        ox, oy = center(inst)
-        distance = abs(ox - fx) + abs(oy - fy)
-        if best is None or distance < best[0]:
-            best = (distance, other, chain)
-    if best is None:
+        same_leaf = inst.findITerm("CLK").getNet().getName() == clock
+        before = predecessor(inst) if same_leaf else None
+        both = same_leaf and before is not None and before.findITerm("CLK").getNet().getName() == clock
+        ranked.append((not both, not same_leaf, distance(inst, flop), other, chain))
+    if not ranked:
         raise SystemExit(f"no chain for {name}")
-    _, other, chain = best
+    _, _, _, other, chain = min(ranked)
     successor = block.findInst(escaped(other))
     scan_in = successor.findITerm("SI")
     link = scan_in.getNet()

@@ -13,11 +13,18 @@ stem=${out%.odb}
 cd "$results"
 
 # ROUNDS
-# Each round routes the changed nets and the held nets torn so far. Held nets that the router names
-# in a violation join the list for the next round.
-cp "$nets" "$stem.nets.txt"
+# The first round routes the changed nets and the held nets with wires over added cells. A held or
+# changed net that the router names in a violation is torn in the next round, which starts from
+# the last round's database and routes only the named nets.
+input=$in
+list=$nets
 for round in 1 2 3; do
-  if ECO_IN=$in ECO_NETS=$stem.nets.txt ECO_CELLS=$cells ECO_OUT=$out \
+  if [ $round = 1 ]; then
+    tear=$cells
+  else
+    tear=/dev/null
+  fi
+  if ECO_IN=$input ECO_NETS=$list ECO_CELLS=$tear ECO_OUT=$out \
       openroad -no_splash -threads "$threads" -exit "$script" > "$stem.$round.log" 2>&1; then
     echo "route: round $round clean, see $results/$stem.$round.log"
     exit 0
@@ -27,9 +34,10 @@ for round in 1 2 3; do
     echo "route: round $round failed with no net to tear, see $results/$stem.$round.log"
     exit 1
   fi
-  echo >> "$stem.nets.txt"
-  cat "$stem.named.txt" >> "$stem.nets.txt"
-  sort -u -o "$stem.nets.txt" "$stem.nets.txt"
+  cp "$out" "$stem.round$round.odb"
+  cp "$stem.named.txt" "$stem.named$round.txt"
+  input=$stem.round$round.odb
+  list=$stem.named$round.txt
 done
 echo "route: not clean after $round rounds"
 exit 1

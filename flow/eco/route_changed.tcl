@@ -229,7 +229,7 @@ close $status
 utl::info FLW 754 [format "Routed %d nets in %d s: %d violations, %d antenna nets, %d unrouted,\
   %d open. Peak memory %.1f GB." [dict size $changed] [expr { [clock seconds] - $start }] \
   $violations $antenna_nets [llength $unrouted] [llength $open_nets] [expr { $peak / 1048576.0 }]]
-# Held nets that the router names in a violation are written out, to be torn in the next round.
+# Nets that the router names in a violation are written out, to be torn in the next round.
 set named {}
 if { $violations } {
   set report [open $root.drc.rpt]
@@ -240,7 +240,7 @@ if { $violations } {
     foreach source $sources {
       regsub {^net:} $source {} source
       set net [$block findNet $source]
-      if { $net != "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
         dict set named $source 1
       }
     }
@@ -250,7 +250,7 @@ if { $violations } {
 set list [open $root.named.txt w]
 puts -nonewline $list [join [dict keys $named] "\n"]
 close $list
-utl::info FLW 759 "[dict size $named] held nets are named in violations."
+utl::info FLW 759 "[dict size $named] nets are named in violations."
 if { $violations || $antenna_nets || [llength $unrouted] || [llength $open_nets] } {
   utl::error FLW 755 "The changed nets are not routed clean (see $root.drc.rpt)."
 }
