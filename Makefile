@@ -292,9 +292,14 @@ clean:
 picture: place
 	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png
 
-.PHONY: picture-routed
+.PHONY: picture-routed picture-eco
 picture-routed: final
 	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/6_final.odb runs/routed.png
+
+# The ECO's routed design, with the added cells and hold buffers marked.
+picture-eco: eco-final
+	openroad -python -no_splash -exit scripts/layout_picture.py $(ECO_RESULTS)/6_final.odb runs/routed_eco.png \
+	  $(ECO_RESULTS)/eco_cells.txt $(ECO_HOLD_RESULTS)/eco_cells.txt
 
 # PIN ORDER
 # The published pin order for the neighbors, from the final database, with the functional budgets.

@@ -1,6 +1,7 @@
 """Draw a placed or routed database as a PNG: macros, cells, flops by unit and pins.
 
-Run with openroad -python -no_splash -exit scripts/layout_picture.py DATABASE PICTURE.
+Run with openroad -python -no_splash -exit scripts/layout_picture.py DATABASE PICTURE [CELLS...].
+Each CELLS file lists an ECO's cells as 'added NAME MASTER' lines, and those cells are marked.
 """
 import struct
 import sys
@@ -24,9 +25,10 @@ UNIT_COLOURS = [
 LOGIC = (185, 200, 230)
 MACRO = (110, 110, 110)
 CORE = (242, 242, 242)
+ADDED = (255, 0, 200)
 
 
-def main(database, picture):
+def main(database, picture, cell_lists=()):
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
@@ -65,6 +67,21 @@ def main(database, picture):
         if inst.getMaster().isBlock():
             fill(inst.getBBox(), MACRO)
 
+    # ECO CELLS
+    # Each added cell is drawn as a 2 um square, so that a single gate shows at this scale.
+    for cell_list in cell_lists:
+        for line in open(cell_list):
+            fields = line.split(" ")
+            if fields[0] != "added":
+                continue
+            inst = block.findInst(fields[1])
+            if inst is None:
+                raise SystemExit(f"{fields[1]} is not in {database}")
+            box = inst.getBBox()
+            centre_x = (box.xMin() + box.xMax()) // 2
+            centre_y = (box.yMin() + box.yMax()) // 2
+            fill(odb.Rect(centre_x - dbu, centre_y - dbu, centre_x + dbu, centre_y + dbu), ADDED)
+
     # PINS
     for term in block.getBTerms():
         name = term.getName()
@@ -87,4 +104,4 @@ def main(database, picture):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], sys.argv[3:])

@@ -21,56 +21,57 @@ proc report_state { label } {
 report_state "Routed ECO"
 
 # HOLD
-# Only the patch may take hold buffers. Every start cell and every net outside the patch is
-# untouchable, so repair buffers the patch's own nets: the new scan links and the short paths
-# into the added registers. The margin is the functional one of the flow.
-set patch_nets [dict create]
-set list [open $::env(RESULTS_DIR)/eco_nets.txt]
-foreach name [split [read $list] "\n"] {
-  if { $name ne "" } {
-    dict set patch_nets $name 1
-  }
-}
-close $list
+# Only the patch takes hold buffers: endpoints on an added cell, the scan input that an added
+# register now drives, and the D pin of a rewired register. Each endpoint under the release's
+# routed hold target of 10 ps gets a chain of RVT buffers ahead of it, one for every 8 ps missing,
+# about the delay of one at FF. Start endpoints keep what release 1.2's repair gave them.
+set hold_target_ps 10
+set buffer_ps 8
 set added [dict create]
+set rewired [dict create]
 set list [open $::env(RESULTS_DIR)/eco_cells.txt]
 foreach line [split [read $list] "\n"] {
   set fields [split $line " "]
-  if { [lindex $fields 0] eq "added" } {
-    dict set added [lindex $fields 1] 1
+  switch [lindex $fields 0] {
+    added { dict set added [string map {\\ {}} [lindex $fields 1]] 1 }
+    rewired { dict set rewired [string map {\\ {}} [lindex $fields 1]] 1 }
+    scan { dict set rewired [lindex $fields 6] 1 }
   }
 }
 close $list
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
-  if { ![dict exists $added [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if { ![dict exists $patch_nets [$net getName]] } {
-    $net setDoNotTouch 1
-  }
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning
-report_state "After hold repair"
 
-# The buffers are written as the load pins that each drives, to be inserted again in a session
-# that has not extracted this database.
-set list [open $::env(RESULTS_DIR)/eco_4_hold.txt w]
-foreach inst [$block getInsts] {
-  if { [dict exists $start_cells [$inst getName]] } {
+set ends [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+  -slack_max $hold_target_ps] {
+  set pin [$path pin]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set name [string map {\\ {}} [$inst getName]]
+  set port [get_property $pin lib_pin_name]
+  if { ![dict exists $added $name] && !([dict exists $rewired $name] && $port in {D SI}) } {
     continue
   }
-  set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
+  set slack [sta::format_time [$path slack] 3]
+  set key [get_full_name $pin]
+  if { ![dict exists $ends $key] || $slack < [dict get $ends $key] } {
+    dict set ends $key $slack
   }
-  puts $list [list [$inst getName] [[$inst getMaster] getName] $loads]
+}
+
+set list [open $::env(RESULTS_DIR)/eco_4_hold.txt w]
+set count 0
+foreach key [lsort [dict keys $ends]] {
+  set slack [dict get $ends $key]
+  set chain [expr { int(ceil(($hold_target_ps - $slack) / double($buffer_ps))) }]
+  utl::info FLW 764 "$key: hold [format %.1f $slack] ps, $chain buffers."
+  set load $key
+  for { set k 0 } { $k < $chain } { incr k } {
+    set name "eco_hold_$count"
+    puts $list [list $name BUFx2_ASAP7_75t_R [list $load]]
+    set load $name/A
+    incr count
+  }
 }
 close $list
+utl::info FLW 765 "[dict size $ends] endpoints of the patch under $hold_target_ps ps take $count hold buffers."
 
 exec {*}$::env(OPENROAD_CMD) -no_splash [file dirname [info script]]/hold_apply.tcl >@ stdout 2>@ stderr

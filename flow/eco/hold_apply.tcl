@@ -17,28 +17,41 @@ foreach entry $pending {
   dict set names [lindex $entry 0] 1
 }
 
+# insert_buffer may append a number to the name it is given, so each buffer's own name is kept.
 set inserted {}
+set actual [dict create]
 while { [llength $pending] } {
   set waiting {}
   foreach entry $pending {
     lassign $entry name master loads
     set ready 1
+    set pins {}
     foreach load $loads {
-      set load_inst [lindex [split $load /] 0]
-      if { [dict exists $names $load_inst] && [$block findInst $load_inst] == "NULL" } {
-        set ready 0
+      lassign [split $load /] load_inst load_pin
+      if { [dict exists $names $load_inst] } {
+        if { ![dict exists $actual $load_inst] } {
+          set ready 0
+          break
+        }
+        set load "[dict get $actual $load_inst]/$load_pin"
       }
+      lappend pins [get_pins $load]
     }
     if { !$ready } {
       lappend waiting $entry
       continue
     }
-    set pins {}
-    foreach load $loads {
-      lappend pins [get_pins $load]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
     }
     insert_buffer -load_pins $pins -buffer_cell $master -buffer_name $name -net_name ${name}_net
-    lappend inserted $name
+    foreach inst [$block getInsts] {
+      if { ![dict exists $before [$inst getName]] } {
+        dict set actual $name [$inst getName]
+        lappend inserted [$inst getName]
+      }
+    }
   }
   if { [llength $waiting] == [llength $pending] } {
     utl::error FLW 762 "Hold buffers [join $waiting { }] wait on each other."
