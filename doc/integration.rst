@@ -374,6 +374,23 @@ instances master by master against the database, and compares the GDS, SPEF and 
 sources. The scan chains are traced again from each ``scan_out`` back to its ``scan_in`` and
 compared with the scan view flop by flop.
 
+Revision 2
+----------
+
+Revision 2 (doc/plan.rst, Groups and selection) is a functional ECO on release 1.2's routed
+layout. Outline, pins, pin order, abstract and supplies are those of release 1.2, so the chip's
+floorplan, routing and grid do not change. What the chip must change:
+
+- Firmware reads ID 0x5943_0002 and may set ``FIX`` and ``FIX_CAND`` in ``ACTIVE`` (interface
+  note, Registers). A write with bits [21:16] at 0 behaves as in revision 1.
+- Scan patterns are made from the ECO's scan view, views/eco/sylph_ce_scan.txt. The 26 added flops
+  sit in five ``core_clk`` chains, each added flop inverts, and every flop behind one in its chain
+  takes the other polarity. Patterns made from release 1.2's view load wrong values.
+- Timing uses the ECO's models, views/eco/sylph_ce_slow.lib and views/eco/sylph_ce_fast.lib. The
+  abstract stays views/sylph_ce.lef.
+
+PORTS_AND_POWER
+
 Pin order
 ---------
 
