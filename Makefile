@@ -236,12 +236,12 @@ define full_signoff
 	status=0; \
 	signoff run $(1) $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(2)/$(3) 2>&1 | tee $(2)/$(3).log || status=1; \
 	for load in fifth_load idle; do \
-	  signoff run $(1) --only power -D load=$$$$load -j $(NUM_CORES) --out $(2)/power_$$$$load \
-	    2>&1 | tee $(2)/power_$$$$load.log || status=1; \
+	  signoff run $(1) --only power -D load=$$load -j $(NUM_CORES) --out $(2)/power_$$load \
+	    2>&1 | tee $(2)/power_$$load.log || status=1; \
 	done; \
 	$(5) scripts/own_checks.sh $(4) $(2) $(2)/own || status=1; \
 	tail -n 1 $(2)/$(3).log; \
-	exit $$$$status
+	exit $$status
 endef
 
 signoff-base: final power-check views
