@@ -19,8 +19,9 @@ gds = "build/flow/results/asap7/sylph_ce/eco/6_final.gds"
 # Set from the patch before routing. The new netlist's cones hold 712 cells, with 26 added
 # registers and 7 cells of D-side enables: 745 cells. The routed repair only swaps Vt, and 40 cells
 # are left for hold buffers. The sweep removes the 458 gates of the old cones that drive nothing.
-# Routing rewires the 1,064 nets of the patch, drops the 458 nets of removed cells and tears held
-# nets over added cells or named by the router, and no other net: 2,400 in all.
+# Routing rewires the 1,178 nets of the patch (114 of them only lost a pin to the sweep), drops the
+# nets of removed cells and tears held nets over added cells or named by the router, and no other
+# net: 2,400 in all.
 [[goal]]
 figure = "cells_moved"
 max = 0

@@ -156,6 +156,7 @@ for name, entry in sorted(patch["added"].items()):
 # Gates of the old cones that now drive nothing are removed, back to the first gate that still
 # has a load.
 removed = []
+lost_pin = set()
 stack = [net.getName() for net in old_data_nets]
 while stack:
     net = block.findNet(stack.pop())
@@ -175,6 +176,7 @@ while stack:
         if any(o.getName() != net.getName() and [it for it in o.getITerms() if it.isInputSignal()] for o in outputs):
             continue
         inputs = [it.getNet().getName() for it in inst.getITerms() if it.isInputSignal() and it.getNet()]
+        lost_pin.update(inputs)
         removed.append((inst.getName(), kind))
         odb.dbInst_destroy(inst)
         stack.extend(inputs)
@@ -316,6 +318,8 @@ with open(f"{out_dir}/eco_nets.txt", "w") as handle:
         nets.add(registers[name].findITerm("D").getNet().getName())
     for name, chain, successor in stitched:
         nets.add(block.findInst(escaped(successor)).findITerm("SI").getNet().getName())
+    # A net that lost a pin to the sweep keeps its wire to that pin, so it is routed again too.
+    nets.update(name for name in lost_pin if block.findNet(name) is not None)
     handle.write("\n".join(sorted(nets)) + "\n")
 print(f"patch: {len(added_cells)} cells added ({len(added_flops)} registers), {len(removed)} removed, "
       f"{len(patch['changed'])} registers rewired, {len(stitched)} scan insertions, "

@@ -47,8 +47,12 @@ Against release 1.1 (run I):
   RTL keeps (runs/18-run-k.rst, Where the 10% aim stops). Cells placed fell from 72,891 to 61,907
   and cell area from 9,802 to 8,902 um2.
 
+Revision 2 (fixed-candidate mode, ID 0x5943_0002) is built as a functional ECO on release 1.2's
+routed database and is **not released**: its sign-off fails on routing (runs/19-eco-rev2.rst).
+REV2_STATUS
+
 Release 1.1 (run I, runs/16-run-i.rst) stays buildable as the earlier release: check out commit
-7685888 and run `make signoff`, which builds it from an empty build/ and runs its whole sign-off. Run I was
+7685888 and run `make signoff`, which builds it from an empty build/ and runs its whole sign-off. Release 1.2 is built and signed off from this commit by the same `make signoff`. At an older commit the lock check compares the project with today's lock, which has the ECO's limits file (signoff/sylph_ce_eco.limits.toml) as well, so `signoff lock` there reports that file missing until it is copied in. Run I was
 rebuilt that way, and its ECO result and its three sign-off power runs equalled its record.
 
 Still open: the drop at fifth load and idle is not analysed, the scan-link wire of the new chain
@@ -118,10 +122,11 @@ Verilog and Python 3 with numpy and pytest. Only a SIGNOFF PASS from `signoff` c
 | tests/models/ | behavioural models of the two SRAM macros |
 | tests/unit/, tests/xreset/ | unit benches and the four-state reset simulation |
 | constraints/ | SDC by mode: func.sdc and shift.sdc for sign-off, flow.sdc for the flow |
-| flow/ | flow configuration, synthesis script, floorplan, grid, scan, clock-tree and repair hooks, ECO script |
+| flow/ | flow configuration, synthesis script, floorplan, grid, scan, clock-tree and repair hooks, routed ECO stage; flow/eco/ also holds revision 2's comparison, patch, placement, routing and hold steps |
+| eco/ | revision 2's RTL and test patches and its design file |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | scripts/ | the project's own checks (floorplan and scan rules, scan shift, shares, power ratios, drop by region), hand-off views, layout picture |
-| views/ | the committed hand-off views: LEF abstract, the SS and FF Liberty models and the scan chain order |
+| views/ | the committed hand-off views: LEF abstract, the SS and FF Liberty models and the scan chain order; views/eco/ holds revision 2's models and scan chain order |
 | tests/faults/ | patches that bring back the review findings' faults |
 | runs/ | run table, run records and the layout picture |
 
@@ -136,6 +141,15 @@ into `build/views` and checks them against the database; `make views-commit` cop
 two Liberty models, the scan view and the pin order to `views/` and `doc/`, which sign-off holds to the rebuilt
 ones. The release run is `signoff run signoff/sylph_ce.toml --release`. `make picture` and
 `make picture-routed` redraw the layout pictures.
+
+Revision 2: `make eco-src` copies rtl/, tests/ and model/ to build/eco/src and applies the patches
+in eco/. `make eco-final` runs the ECO's chain on release 1.2's final database (eco-synth,
+eco-patch, eco-place, eco-route, eco-hold, eco-repair, eco-final, each redone only when its inputs
+change), `make eco-views` and `make eco-views-commit` write and commit its views, `make eco-trial`
+repeats the routing method's one-buffer trial, and `make picture-eco` draws the layout with the
+added cells marked. `make signoff` runs release 1.2's sign-off, then the ECO's
+(signoff/sylph_ce_eco.toml), each with its idle and fifth-load power runs and the own checks, and
+the full-load power run of revision 2 with FIX set.
 
 ## Test
 
