@@ -249,7 +249,7 @@ signoff-base: final power-check views
 
 signoff-eco: eco-final eco-views
 	$(call full_signoff,signoff/sylph_ce_eco.toml,$(BUILD)/signoff_eco,sylph_ce_eco,$(ECO_RESULTS),\
-	  SIGNOFF_NAME=sylph_ce_eco DESIGN_JSON=eco/design.json)
+	  SIGNOFF_NAME=sylph_ce_eco DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb)
 
 , := ,
 

@@ -40,7 +40,9 @@ openroad_python() {
 check scan_shift scripts/scan_shift.sh "$final" "$out/scan"
 check gating_share openroad_python scripts/gating_share.py "$final"
 check vt_share openroad_python scripts/vt_share.py "$final"
-check floorplan openroad_python scripts/check_floorplan.py "$final" flow/config.mk
+# The ECO keeps release 1.2's floorplan, so its check reads that floorplan beside the ECO's layout.
+check floorplan openroad_python scripts/check_floorplan.py "$final" flow/config.mk \
+  --floorplan "${FLOORPLAN_DB:-$results/2_floorplan.odb}"
 
 # SIMULATION
 check xreset tests/xreset/run.sh "$out/xreset"

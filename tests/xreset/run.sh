@@ -25,6 +25,10 @@ rtl=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get(
   || fail "cannot read design.json"
 memories="tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v"
 
+# The ID that the register port must read is the reference model's.
+id=$(python3 -c 'import json, os, runpy; model = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["model"]; print("%08x" % runpy.run_path(model)["ID_VALUE"])') \
+  || fail "cannot read the ID from the model"
+
 iverilog -g2012 -o "$out/kit.vvp" -s xreset_tb "$here/xreset_tb.sv" $rtl $memories "$kit_cells" \
   > "$out/build_kit.log" 2>&1 || fail "build with the kit's gate failed, see $out/build_kit.log"
 iverilog -g2012 -o "$out/strict.vvp" -s xreset_tb "$here/xreset_tb.sv" $rtl $memories \
@@ -40,7 +44,7 @@ run() {
   local name=$1 model=$2 expect=$3
   shift 3
   local log="$out/$name.log"
-  timeout 60 vvp -n "$out/$model.vvp" "$@" > "$log" 2>&1
+  timeout 60 vvp -n "$out/$model.vvp" "$@" +id=$id > "$log" 2>&1
   local verdict=fail
   if grep -q '^XRESET PASS' "$log" && ! grep -q '^FAIL\|^ERROR' "$log"; then
     verdict=pass

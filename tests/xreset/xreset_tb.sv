@@ -92,6 +92,7 @@ module xreset_tb;
 
   // OPTIONS
   int core_reset_cycles = 41;
+  logic [31:0] id_value = 32'h5943_0001;  // the model's ID, from run.sh
   int cfg_reset_cycles  = 4;
   bit idle_x            = 1'b0;
   bit early_pilot       = 1'b0;          // first pilot at the edge that samples core_rst_n high
@@ -99,6 +100,7 @@ module xreset_tb;
 
   initial begin
     void'($value$plusargs("core_reset=%d", core_reset_cycles));
+    void'($value$plusargs("id=%h", id_value));
     void'($value$plusargs("cfg_reset=%d", cfg_reset_cycles));
     idle_x      = $test$plusargs("idle_x");
     early_pilot = $test$plusargs("early_pilot");
@@ -393,7 +395,7 @@ module xreset_tb;
       begin
         @(cfg_released);
         transfer(1'b0, 8'h00, '0, rdata);
-        check(rdata === 32'h5943_0001, $sformatf("ID read %h", rdata));
+        check(rdata === id_value, $sformatf("ID read %h", rdata));
       end
     join
     repeat (20) @(posedge core_clk);
