@@ -52,7 +52,7 @@ check operand_isolation_netlist scripts/fifth_load_netlist.sh "$final" "$out/iso
 
 # SIGN-OFF FIGURES
 check power_ratios python3 scripts/power_ratios.py "$signoff_out/$name/report.json" \
-  "$signoff_out/power_fifth_load/report.json" "$signoff_out/power_idle/report.json"
+  "$signoff_out/power_fifth_load/report.json" "$signoff_out/power_idle/report.json" --database "$final"
 check ir_regions python3 scripts/ir_regions.py "$signoff_out/$name" "$final"
 
 echo

@@ -108,7 +108,7 @@ def read_activity(folder, macros):
     return rates
 
 
-def read_power(path, figures):
+def read_power(path, figures, database=None):
     try:
         with open(path) as text:
             report = json.load(text)
@@ -125,7 +125,9 @@ def read_power(path, figures):
     power = report.get("checks", {}).get("power", {})
     if power.get("status") != "pass":
         fail("the power check in %s did not pass (%s)" % (path, power.get("status", "not run")))
-    databases = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("6_final.odb")]
+    # An ECO's report also names its start database, so the final one is picked by its path.
+    databases = [digest for name, digest in report.get("inputs", {}).items()
+                 if name.endswith("6_final.odb") and (database is None or os.path.realpath(name) == database)]
     if len(databases) != 1:
         fail("%s does not name its final database" % path)
     folder = os.path.dirname(path)
@@ -142,13 +144,16 @@ def main():
     parser.add_argument("full", help="report.json of the sign-off run on the full-load workload")
     parser.add_argument("fifth", help="report.json of the power run on the fifth-load workload")
     parser.add_argument("idle", help="report.json of the power run on the idle workload")
+    parser.add_argument("--database", help="the final database, where a report names more than one")
     parser.add_argument("--limits", default="signoff/sylph_ce.limits.toml",
                         help="the locked limits, whose [power] macro_mw gives each SRAM's figure")
     args = parser.parse_args()
 
     figures = read_figures(args.limits)
-    runs = {"full load": read_power(args.full, figures), "fifth load": read_power(args.fifth, figures),
-            "idle": read_power(args.idle, figures)}
+    database = os.path.realpath(args.database) if args.database else None
+    runs = {"full load": read_power(args.full, figures, database),
+            "fifth load": read_power(args.fifth, figures, database),
+            "idle": read_power(args.idle, figures, database)}
     full = runs["full load"]
     if len({run["database"] for run in runs.values()}) != 1:
         fail("the three reports are of different final databases")
