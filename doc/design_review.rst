@@ -262,7 +262,13 @@ that plan before the work started. The runs that cover them are recorded in runs
        changed nets are routed, and their wires are copied back into the patched database.
        Held nets with wires over an added cell, and those the router names in a violation, are
        torn and routed again with the changed nets.
-     - TRIAL_AND_ROUTE
+     - ``make eco-trial`` on release 1.2's database: 2 nets routed in 44 s, 0 violations, only the
+       two trial nets rewired. The ECO's route logs (runs/19-eco-rev2.rst): 1,692 nets, then 2 torn
+       nets, routed clean by the router. The sign-off of the ECO's first database still fails
+       routing (377 corner-spacing markers between ECO wires and held wires, which the scratch
+       session's router does not check against special wiring) and DRC and LVS (stubs of nets
+       that lost a pin to the sweep). With those nets routed again, LVS passes on the second
+       database and 406 corner-spacing markers remain. Open, in signoff/pending.
    * - ER-02
      - serious
      - The ``regs`` case writes 0xFFFF_FFFF to ``ACTIVE`` and expects 0x7777 back. Revision 2
@@ -271,7 +277,9 @@ that plan before the work started. The runs that cover them are recorded in runs
      - The test patch changes the model's ``ACTIVE`` mask and ID, and with them the ``regs``
        read-back and the ID reads of ``regs``, ``reset_core`` and ``reset_both``. No other line
        of the existing cases changes.
-     - REGS
+     - ``regs`` in the ECO's sign-off: bench on the patched RTL and gate simulation on both
+       netlists pass (clean checkout at 5d48a79). On revision 1's RTL the patched ``regs``,
+       ``reset_core`` and ``reset_both`` fail on exactly their ID and ``ACTIVE`` reads.
    * - ER-03
      - serious
      - ``est_win`` carries the winner's set number, not its index. With sets (6, 4, 5, 7) and
@@ -280,7 +288,10 @@ that plan before the work started. The runs that cover them are recorded in runs
        on reset sets would not see it.
      - Fixed mode sends the set of candidate ``FIX_CAND`` as latched and that candidate's group
        error. The ``fixed`` case runs with sets 6, 4, 5 and 7.
-     - FIXED
+     - ``fixed`` (sets 6, 4, 5, 7; each ``FIX_CAND``; a fixed candidate that is not the minimum;
+       a saturated group error; free, fixed, free with two ports interleaved; a core reset) passes
+       on the patched RTL and in gate simulation on both netlists. On revision 1's RTL it fails at
+       the first fixed symbol (``est_win`` 5 seen, 4 expected).
    * - ER-04
      - serious
      - Synthesis puts every group of four or more flops with one enable behind its own gate and
@@ -290,7 +301,8 @@ that plan before the work started. The runs that cover them are recorded in runs
      - Each new flop hangs on the leaf of release 1.2's gate for its group, found by comparing the
        gates' enables between the netlists. The three new flops of the ``r1`` group, which release
        1.2 clocks freely, take their enable as a D-side multiplexer, so no gate is added.
-     - EQUIV
+     - ECO sign-off: equiv 6 of 6 and frozen 7 of 7 pass (clock_tree allows the 26 added flops,
+       no gate added); gated flops 94.97% or more (own check ``gating_share``).
    * - ER-05
      - serious
      - The review faults patch rtl/ in a copy of the project, but the ECO's bench reads the
@@ -298,7 +310,7 @@ that plan before the work started. The runs that cover them are recorded in runs
      - Each fault of the ECO configuration runs ``make eco-src``, which copies the faulted rtl/
        and applies eco/rtl.patch over it with relative paths. eco/rtl.patch applies over each of
        the 14 fault patches.
-     - FAULTS
+     - ECO sign-off: faults 14 of 14 caught, each after ``make eco-src`` on the faulted copy.
 
 The minor points were folded into the job: the ECO configuration has its own locked limits file
 with the block's limits; the registers to patch come from a register-by-register comparison of the

@@ -389,7 +389,13 @@ floorplan, routing and grid do not change. What the chip must change:
 - Timing uses the ECO's models, views/eco/sylph_ce_slow.lib and views/eco/sylph_ce_fast.lib. The
   abstract stays views/sylph_ce.lef.
 
-PORTS_AND_POWER
+Port budgets, clocks and supplies are those of release 1.2. In the sign-off of the ECO's first
+database the mean core_clk arrival at the port registers at SS was 396 ps (release 1.2: 393 ps),
+every port register within 35.1 ps of it, and standard-cell power at full load with ``FIX``
+clear 25.12 mW (release 1.2: 25.07 mW). Revision 2 is not released: its routed database fails the
+routing and DRC checks on corner-to-corner spacing (runs/19-eco-rev2.rst), so these views are not
+for tape-out.
+
 
 Pin order
 ---------

@@ -179,3 +179,23 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 0 (router and deck)
      - 8,902
      - 18-run-k.rst
+   * - ECO, revision 2 (first database)
+     - 91e4c14 (built), 5d48a79 (sign-off)
+     - GDS on run K's database; sign-off FAIL on drc and lvs, routing open (28 pass)
+     - +11.0 (sign-off, func SS)
+     - 0
+     - +6.4 (shift FF)
+     - 0 (router)
+     - 535 (routing check), 162 (deck, judged windows)
+     - 8,928
+     - 19-eco-rev2.rst
+   * - ECO, revision 2 (second database)
+     - 49a9300
+     - GDS on run K's database with the sweep's lost-pin nets routed again; checks in part: lvs pass, drc fail and routing open on corner spacing
+     - +11.0 (sign-off, func SS)
+     - 0
+     - +5.9 (shift TT)
+     - 0 (router)
+     - 409 (routing check), 165 (deck, judged windows)
+     - not measured (placement check not run)
+     - 19-eco-rev2.rst

@@ -49,7 +49,17 @@ Against release 1.1 (run I):
 
 Revision 2 (fixed-candidate mode, ID 0x5943_0002) is built as a functional ECO on release 1.2's
 routed database and is **not released**: its sign-off fails on routing (runs/19-eco-rev2.rst).
-REV2_STATUS
+The ECO keeps release 1.2's layout: it adds 752 cells (745 for the patch's cones, its 26 new flops
+and their D-side enables, and 7 hold buffers), removes 458, moves none and reroutes 2,228 nets.
+The whole sign-off of its first database passed 28 checks (bench with the new `fixed` run,
+gate simulation, equivalence, frozen, the 14 faults, timing with setup +11.0 ps at SS and hold
++6.4 ps at worst, power with standard cells within 0.6% of run K's at every load, drop, views) and
+the own checks. What fails is the routing of the patch: the scratch session that routes only the
+changed nets does not hold its wires to corner-to-corner spacing against the held nets (406
+markers in the current database, and the deck's M2.S.6 and M3.S.6). The first database also had
+stubs of nets that lost a pin to the patch (13 LVS shorts); the flow now routes those nets again,
+and LVS passes. Both misses stand in signoff/pending and runs/19-eco-rev2.rst. Release 1.2 stays
+the current release, and the views under views/eco are not for tape-out.
 
 Release 1.1 (run I, runs/16-run-i.rst) stays buildable as the earlier release: check out commit
 7685888 and run `make signoff`, which builds it from an empty build/ and runs its whole sign-off. Release 1.2 is built and signed off from this commit by the same `make signoff`. At an older commit the lock check compares the project with today's lock, which has the ECO's limits file (signoff/sylph_ce_eco.limits.toml) as well, so `signoff lock` there reports that file missing until it is copied in. Run I was
