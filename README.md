@@ -47,14 +47,19 @@ Against release 1.1 (run I):
   RTL keeps (runs/18-run-k.rst, Where the 10% aim stops). Cells placed fell from 72,891 to 61,907
   and cell area from 9,802 to 8,902 um2.
 
+Release 1.2's sign-off was repeated with the ECO's commits in the tree: `make signoff-base
+SIGNOFF_ARGS=--record` from a clean checkout of 5d48a79 beside the lock read SIGNOFF PASS (30 checks,
+lock among them) with its figures unchanged, and its power runs and own checks (10 of 10) pass.
+
 Revision 2 (fixed-candidate mode, ID 0x5943_0002) is built as a functional ECO on release 1.2's
 routed database and is **not released**: its sign-off fails on routing (runs/19-eco-rev2.rst).
 The ECO keeps release 1.2's layout: it adds 752 cells (745 for the patch's cones, its 26 new flops
 and their D-side enables, and 7 hold buffers), removes 458, moves none and reroutes 2,228 nets.
 The whole sign-off of its first database passed 28 checks (bench with the new `fixed` run,
 gate simulation, equivalence, frozen, the 14 faults, timing with setup +11.0 ps at SS and hold
-+6.4 ps at worst, power with standard cells within 0.6% of run K's at every load, drop, views) and
-the own checks. What fails is the routing of the patch: the scratch session that routes only the
++6.4 ps at worst, power with standard cells within 0.6% of run K's at every load, drop, views). Of the own
+checks, seven passed at once and three after the checks themselves were mended (the reset bench's
+written-in ID, the floorplan's database, the report's second database). What fails is the routing of the patch: the scratch session that routes only the
 changed nets does not hold its wires to corner-to-corner spacing against the held nets (406
 markers in the current database, and the deck's M2.S.6 and M3.S.6). The first database also had
 stubs of nets that lost a pin to the patch (13 LVS shorts); the flow now routes those nets again,
