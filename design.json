@@ -64,7 +64,8 @@
       "+test=edges",
       "+test=ports",
       "+test=ties",
-      "+test=proto"
+      "+test=proto",
+      "+test=repairs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -257,12 +257,16 @@ class Model:
         self.coef = np.zeros((256, 8, 2), dtype=np.int64)
         self.now = 0
         self.symbols = []
+        self.coef_addr = 0
+        self.coef_data = [0] * 6
         self._clear()
 
     def _clear(self):
+        # The coefficient staging keeps its words through a core reset but reads as reset until
+        # the first register transfer after the reset, which clears it (_settle).
+        self.stale = True
+        self.alloc_rest = False
         self.active = ACTIVE_RESET
-        self.coef_addr = 0
-        self.coef_data = [0] * 6
         self.status = 0
         self.perr_count = 0
         self.drop_count = 0
@@ -281,6 +285,8 @@ class Model:
         while cycles > 0 and self.receiving is not None:
             self.drive([IDLE_LINE])
             cycles -= 1
+        if cycles > 0:
+            self.alloc_rest = False
         self.now += cycles
 
     def drive(self, lines):
@@ -328,10 +334,15 @@ class Model:
     # receiver
 
     def _sample(self, edge, line):
+        # The rest of a burst whose allocation does not fit is dropped, up to a cycle without a
+        # pilot, a pilot with the first mark or the pilot with the last mark.
+        rest = self.alloc_rest and not line.first
+        if not line.valid or line.first or line.last:
+            self.alloc_rest = False
         if self.receiving is not None:
             self._receive(edge, line)
         elif line.valid:
-            if self.credits_at(edge) == 0:
+            if rest or self.credits_at(edge) == 0:
                 self.drop_count = min(self.drop_count + 1, COUNT_MAX)
                 self.status |= STATUS_DROP
             else:
@@ -364,6 +375,7 @@ class Model:
                         cur=np.zeros((6 * nrb, 2), dtype=np.int64))
         if not fits:
             symbol.flag_error(0)
+            self.alloc_rest = not line.last
         self.chain_end = start + symbol.slots
         self.credit_edges.append(symbol.credit_edge)
         self.drain_edge = symbol.last_estimate_edge
@@ -404,7 +416,19 @@ class Model:
     def busy(self):
         return self.receiving is not None or self.now < self.drain_edge
 
+    def _settle(self):
+        """The first register transfer after a core reset clears the coefficient staging."""
+        if self.stale:
+            self.stale = False
+            self.coef_addr = 0
+            self.coef_data = [0] * 6
+
     def read(self, addr):
+        value = self._read(addr)
+        self._settle()
+        return value
+
+    def _read(self, addr):
         if addr == REG_ID:
             return ID_VALUE
         if addr == REG_ACTIVE:
@@ -417,22 +441,25 @@ class Model:
         if addr == REG_DROP_COUNT:
             return self.drop_count
         if addr == REG_COEF_ADDR:
-            return self.coef_addr
+            return 0 if self.stale else self.coef_addr
         if REG_COEF_DATA <= addr < REG_COEF_DATA + 6:
-            return self.coef_data[addr - REG_COEF_DATA]
+            return 0 if self.stale else self.coef_data[addr - REG_COEF_DATA]
         return 0
 
     def write(self, addr, data):
         """Perform a write; a held write that must wait returns its commit edge."""
         commit = self._hold() if addr in HELD_REGISTERS else None
+        if addr == REG_COEF_WRITE:
+            # a COEF_WRITE that is the first transfer after a core reset stores the words staged
+            # before the reset
+            self.coef[self.coef_addr] = unpack_filter(data_words_filter(self.coef_data))
+        self._settle()
         if addr == REG_ACTIVE:
             self.active = data & ACTIVE_MASK
         elif addr == REG_STATUS:
             self.status &= ~(data & (STATUS_PERR | STATUS_DROP))
         elif addr == REG_COEF_ADDR:
             self.coef_addr = data & 0xFF
-        elif addr == REG_COEF_WRITE:
-            self.coef[self.coef_addr] = unpack_filter(data_words_filter(self.coef_data))
         elif REG_COEF_DATA <= addr < REG_COEF_DATA + 6:
             self.coef_data[addr - REG_COEF_DATA] = data & 0xFFFF_FFFF
         return commit

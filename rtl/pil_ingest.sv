@@ -99,9 +99,15 @@ module pil_ingest (
   logic [9:0]  first_rb3;                // 3 * first RB
   logic        start_err;
   logic        other;
+  logic        alloc_rest;               // the burst of a bad allocation runs on
+  logic        rest_pilot;
 
+  // The rest of a burst whose allocation does not fit is dropped after its one-RB symbol: every
+  // pilot after the receiver closes, up to a cycle without a pilot, a pilot with pil_first or the
+  // pilot with pil_last.
   assign closed_pilot = in_valid && !open;
-  assign sym_start    = closed_pilot && credits != 2'd0;
+  assign rest_pilot   = closed_pilot && alloc_rest && !in_first;
+  assign sym_start    = closed_pilot && credits != 2'd0 && !rest_pilot;
 
   // A fitting allocation never starts above RB 272, so clamping the first RB covers both cases.
   assign alloc_end = {1'b0, in_rb} + {1'b0, in_nrb};
@@ -149,6 +155,16 @@ module pil_ingest (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_rest <= 1'b0;
+    end else if (sym_start) begin
+      alloc_rest <= alloc_bad && !in_last;
+    end else if (!in_valid || in_first || in_last) begin
+      alloc_rest <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (sym_start) begin
       pos_k   <= 3'd1;
       pos_rb  <= 9'd0;
@@ -183,7 +199,7 @@ module pil_ingest (
       drop_pulse <= 1'b0;
     end else begin
       perr_pulse <= open && at_last && (sym_err || pos_err);
-      drop_pulse <= closed_pilot && credits == 2'd0;
+      drop_pulse <= closed_pilot && (credits == 2'd0 || rest_pilot);
     end
   end
 

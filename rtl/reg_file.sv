@@ -104,23 +104,39 @@ module reg_file (
   end
 
   // COEFFICIENT STAGING
+  // A core reset does not clear the staging registers at once. From the reset on they read their
+  // reset values, and they take them as the first register transfer after the reset completes. A
+  // COEF_WRITE that is that transfer, such as the repeat of one that the reset interrupted, so
+  // stores the address and words staged before the reset.
+  logic        stale;                   // core reset seen, staging not cleared yet
+  logic        stage_clear;
   logic [7:0]  coef_addr;
   logic [5:0][31:0] coef_data;    // COEF_DATA0 to COEF_DATA5
 
+  assign stage_clear = rst_n && stale && access_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      coef_addr <= 8'd0;
-    end else if (write && access_addr == ADDR_COEF_ADDR) begin
+      stale <= 1'b1;
+    end else if (access_done) begin
+      stale <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && write && access_addr == ADDR_COEF_ADDR) begin
       coef_addr <= access_wdata[7:0];
+    end else if (stage_clear) begin
+      coef_addr <= 8'd0;
     end
   end
 
   for (genvar k = 0; k < 6; k++) begin : g_coef_data
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        coef_data[k] <= 32'd0;
-      end else if (write && access_addr == ADDR_COEF_DATA0 + 8'(k)) begin
+      if (rst_n && write && access_addr == ADDR_COEF_DATA0 + 8'(k)) begin
         coef_data[k] <= access_wdata;
+      end else if (stage_clear) begin
+        coef_data[k] <= 32'd0;
       end
     end
   end
@@ -137,13 +153,13 @@ module reg_file (
       ADDR_STATUS:     access_rdata = {28'd0, hold_wait, drop_seen, perr_seen, busy};
       ADDR_PERR_COUNT: access_rdata = {16'd0, perr_count};
       ADDR_DROP_COUNT: access_rdata = {16'd0, drop_count};
-      ADDR_COEF_ADDR:  access_rdata = {24'd0, coef_addr};
-      8'h10:           access_rdata = coef_data[0];
-      8'h11:           access_rdata = coef_data[1];
-      8'h12:           access_rdata = coef_data[2];
-      8'h13:           access_rdata = coef_data[3];
-      8'h14:           access_rdata = coef_data[4];
-      8'h15:           access_rdata = coef_data[5];
+      ADDR_COEF_ADDR:  access_rdata = stale ? 32'd0 : {24'd0, coef_addr};
+      8'h10:           access_rdata = stale ? 32'd0 : coef_data[0];
+      8'h11:           access_rdata = stale ? 32'd0 : coef_data[1];
+      8'h12:           access_rdata = stale ? 32'd0 : coef_data[2];
+      8'h13:           access_rdata = stale ? 32'd0 : coef_data[3];
+      8'h14:           access_rdata = stale ? 32'd0 : coef_data[4];
+      8'h15:           access_rdata = stale ? 32'd0 : coef_data[5];
       default:         access_rdata = 32'd0;
     endcase
   end

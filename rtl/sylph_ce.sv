@@ -62,7 +62,9 @@ module sylph_ce (
 
   // COARSE CLOCK GATES
   // sched loads the enables one cycle ahead. Its enable registers reset to 1, so every gate is
-  // open from the third edge at which core_rst_n is low, and the gated registers clear there.
+  // open from the third edge at which core_rst_n is low. A register behind a gate that is already
+  // open at the second edge takes the reset at the second edge, and every other gated register at
+  // the third.
   // The gates take their enables against the early clock near the root of the tree, so each enable
   // comes straight from its register, and the reset does not reach it.
   logic             ing_en;

@@ -720,8 +720,109 @@ def run_proto():
     return run
 
 
+def stage_filter(run, address, taps, comment=None):
+    """Write a filter's words to COEF_DATA0 to COEF_DATA5 and its address to COEF_ADDR."""
+    for k, word in enumerate(filter_data_words(pack_filter(taps))):
+        run.write(REG_COEF_DATA + k, word, comment if k == 0 else None)
+    run.write(REG_COEF_ADDR, address)
+
+
+def coef_repeat_part(run, mark):
+    """A COEF_WRITE interrupted by a core reset, repeated after it, stores the master's word and
+    changes no other word. Uses marks mark to mark + 11 and returns the next free one."""
+    run.prologue(standard_sets(), 0x0000, mark=mark)
+    run.period(10000)
+    rng = np.random.default_rng(114)
+    channel = Channel(rng, 0.95)
+
+    # Held while a 40-RB symbol runs, then cut by a core reset about 200 cycles after the request.
+    # The reset sets ACTIVE back to its reset value, so every candidate is pointed at set 0 again
+    # before the 4-RB symbols, which use filter 0 in pass 1 and filters 1 and 12 in pass 2.
+    word_12 = wiener_set("long")[12]
+    stage_filter(run, 0x0C, word_12, "set 0 filter 12")
+    run.cfg_mark(mark + 1)
+    run.wait_cfg(mark + 1)
+    channel.evolve()
+    run.sym(burst(0, 0, 100, 40, allocation(channel.pilots(), 100, 40)), comment="p0 s0, 40 RB")
+    run.core_mark(mark + 1)
+    run.wait_core(mark + 1)
+    run.write(REG_COEF_WRITE, 0, "held while the engine is busy, cut by a core reset")
+    run.idle(200)
+    run.core_reset()
+    run.write(REG_ACTIVE, 0x0000, "set 0 for every candidate", mark=mark + 2)
+    run.wait_cfg(mark + 2)
+    channel.evolve()
+    run.sym(burst(0, 1, 20, 4, allocation(channel.pilots(), 20, 4)), comment="p0 s1, 4 RB")
+    run.wait_quiet(50)
+    run.core_mark(mark + 2)
+    run.wait_core(mark + 2)
+    run.read(REG_COEF_ADDR, 0, "staging reads its reset values")
+    for k in range(6):
+        run.read(REG_COEF_DATA + k, 0)
+
+    # Committed with the engine idle; the request stays up into a core reset that starts at the
+    # acknowledge, so the block repeats the write after the reset.
+    word_1 = wiener_set("fast")[1]
+    stage_filter(run, 0x01, word_1, "set 0 filter 1")
+    run.write(REG_COEF_WRITE, 0, "request held into a core reset", hold=6, mark=mark + 3)
+    run.wait_cfg(mark + 3)
+    run.core_reset()
+    run.core_mark(mark + 3)
+    run.wait_core(mark + 3)
+    run.read(REG_COEF_ADDR, 0, "after the repeat")
+    run.read(REG_COEF_DATA, 0)
+    run.write(REG_ACTIVE, 0x0000, "set 0 for every candidate", mark=mark + 4)
+    run.wait_cfg(mark + 4)
+    channel.evolve()
+    run.sym(burst(0, 2, 20, 4, allocation(channel.pilots(), 20, 4)), comment="p0 s2, 4 RB")
+    run.wait_quiet(50)
+
+    # Each staging register, written and then read as the first transfer after a core reset.
+    for k, addr in enumerate([REG_COEF_ADDR] + [REG_COEF_DATA + j for j in range(6)]):
+        run.write(addr, 0x5A + k, "staged, then read first after a core reset" if k == 0 else None)
+        run.cfg_mark(mark + 5 + k)
+        run.wait_cfg(mark + 5 + k)
+        run.core_reset()
+        run.core_mark(mark + 5 + k)
+        run.wait_core(mark + 5 + k)
+        run.read(addr, 0)
+    return mark + 12
+
+
+def alloc_burst_part(run, mark):
+    """The rest of an allocation-error burst is dropped and counted and returns no credit; the
+    next burst's first mark or a cycle without a pilot ends it. Uses one mark and returns the next."""
+    rng = np.random.default_rng(113)
+    values = rng.integers(-600, 600, (600, 2))
+    perr = run.model.perr_count
+    drop = run.model.drop_count
+
+    lines = [Line(1, int(p == 0), int(p == 599), 2, 0, 200 + p // 6, 150, *values[p]) for p in range(600)]
+    run.sym(lines, comment="600 pilots, allocation past RB 272")
+    run.sym([Line(1, int(p == 0), int(p == 11), 2, 1, 40 + p // 6, 2, *values[p]) for p in range(12)],
+            wait_credit=False, comment="the next burst follows at once with its first mark")
+    run.sym([Line(1, int(p == 0), int(p == 11), 3, 0, 10, 0, *values[p]) for p in range(12)],
+            comment="nrb 0, twelve pilots")
+    run.idle(1)
+    run.sym([Line(1, 0, int(p == 5), 3, 1, 50, 1, *values[p]) for p in range(6)],
+            comment="a pilot without first mark after a gap starts a symbol")
+    run.wait_quiet(50)
+    run.core_mark(mark)
+    run.wait_core(mark)
+    run.read(REG_PERR_COUNT, perr + 3, "counters")
+    run.read(REG_DROP_COUNT, drop + 594 + 6)
+    return mark + 1
+
+
+def run_repairs():
+    run = Run("repairs")
+    mark = coef_repeat_part(run, 1)
+    alloc_burst_part(run, mark)
+    return run
+
+
 RUNS = (run_full_load, run_fifth_load, run_idle, run_regs, run_reset_core, run_reset_cfg,
-        run_reset_both, run_edges, run_ports, run_ties, run_proto)
+        run_reset_both, run_edges, run_ports, run_ties, run_proto, run_repairs)
 
 
 def generate(folder, report=False):

@@ -452,6 +452,27 @@ def test_invalid_allocation(model, rb, nrb, first_rb):
     assert model.read(REG_DROP_COUNT) == 6 and model.read(REG_PERR_COUNT) == 1
 
 
+
+def test_rest_of_bad_allocation_burst_dropped(model):
+    lines = [Line(1, int(p == 0), int(p == 599), 2, 0, 200 + p // 6, 150, p % 50, -(p % 50)) for p in range(600)]
+    symbol = send(model, lines)
+    assert len(model.symbols) == 1 and (symbol.first_rb, symbol.nrb, symbol.error_rb) == (200, 1, 0)
+    assert model.read(REG_PERR_COUNT) == 1 and model.read(REG_DROP_COUNT) == 594
+    assert model.credits_at(model.now + 1) == 1
+
+
+@pytest.mark.parametrize("end", ["first", "gap", "last"])
+def test_rest_of_bad_allocation_burst_ends(model, end):
+    lines = [Line(1, int(p == 0), 0, 2, 0, 300, 1, p, p) for p in range(60)]
+    after = [Line(1, int(end == "first"), int(p == 5), 2, 1, 10, 1, p, p) for p in range(6)]
+    if end == "gap":
+        lines.append(Line())
+    if end == "last":
+        lines[-1] = replace(lines[-1], last=1)
+    send(model, lines)
+    assert send(model, after, wait=False) is not None
+    assert model.read(REG_DROP_COUNT) == 54 and len(model.symbols) == 2
+
 def test_counters_saturate(model):
     model.drop_count = 0xFFFE
     send(model, burst(0, 0, 0, 1, random_pilots(1)))
@@ -505,6 +526,29 @@ def test_held_write_holds_credit(model):
     assert second.active.tolist() == [0, 0, 0, 0]
     assert set(second.fields["win"].tolist()) == {0}
 
+
+
+def test_staging_reads_reset_values_after_core_reset(model):
+    model.write(REG_COEF_ADDR, 0x0C)
+    model.write(REG_COEF_DATA + 2, 0x1234_5678)
+    model.core_reset(41)
+    assert model.read(REG_COEF_DATA + 2) == 0
+    model.core_reset(41)
+    model.write(REG_COEF_DATA + 1, 7)
+    assert [model.read(REG_COEF_DATA + k) for k in range(3)] == [0, 7, 0] and model.read(REG_COEF_ADDR) == 0
+
+
+def test_coef_write_first_after_core_reset_stores_staged_words(model):
+    taps = np.arange(16).reshape(8, 2) - 8
+    for k, word in enumerate(filter_data_words(pack_filter(taps))):
+        model.write(REG_COEF_DATA + k, word)
+    model.write(REG_COEF_ADDR, 0x0C)
+    zero = model.coefficient_taps(0, 0)
+    model.core_reset(41)
+    model.write(REG_COEF_WRITE, 0)
+    assert np.array_equal(model.coefficient_taps(0, 12), taps)
+    assert np.array_equal(model.coefficient_taps(0, 0), zero)
+    assert model.read(REG_COEF_ADDR) == 0 and model.read(REG_COEF_DATA) == 0
 
 def test_event_interface():
     m = Model()
