@@ -87,37 +87,14 @@ $(eval $(call stage,route,grt,flow/config.mk $(ROUTE_INPUTS),do-5_2_route do-5_3
 $(eval $(call stage,final,eco,flow/config.mk $(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb;))
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb))
 
-# ECO (REVISION 2)
-# Revision 2 is a functional ECO on release 1.2's routed database. Its RTL and test changes are
-# patches in eco/, applied to a copy under build/eco/src so that rtl/ and tests/ keep building and
-# signing off release 1.2. Each step below has a key like the stages above, and the ECO's
-# synthesis writes a flow variant of its own, so release 1.2's netlist and stamps stay as they are.
+# REVISION 2
+# Revision 2 (fixed-candidate mode, ID 0x5943_0002) is kept as patches in eco/, applied to a copy
+# under build/eco/src so that rtl/ and tests/ build and sign off revision 1. Its bench runs in CI.
+# Its layout, a functional ECO on release 1.2's routed database (run K), is not built from this
+# commit: the scripts under flow/eco/ other than repair_routed.tcl and apply_swaps.tcl, and
+# scripts/fixed_load_case.py, run with the Makefile of commit dc0dbfd (make signoff-eco there).
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
-ECO_RESULTS := $(WORK)/results/asap7/sylph_ce/eco
-ECO_STAMPS  := $(WORK)/stamps_eco
-ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-               WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco VERILOG_FILES='$(ECO_RTL)' \
-               DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
-
-# A step runs again when the hash of its inputs, of the steps before it and of the tools differs
-# from its key.
-define eco_step
-.PHONY: $(1)
-$(1): $(2)
-	@key=$$$$( { for step in $(2); do cat $(ECO_STAMPS)/$$$$step.key $(STAMPS)/$$$$step.key 2>/dev/null; done; \
-	  echo "$(KEY_TEXT)"; \
-	  for file in $(3); do if [ -f $$$$file ]; then sha256sum $$$$file; else echo "missing $$$$file"; fi; done; } \
-	  | sha256sum | cut -c1-64 ); \
-	if [ -f $(4) ] && [ "$$$$key" = "$$$$(cat $(ECO_STAMPS)/$(1).key 2>/dev/null)" ]; then \
-	  echo "$(1): up to date"; \
-	else \
-	  mkdir -p $(ECO_STAMPS) $(ECO_RESULTS); rm -f $(ECO_STAMPS)/$(1).key; \
-	  $(5); \
-	  echo $$$$key > $(ECO_STAMPS)/$(1).key; \
-	fi
-endef
 
 # The copy is made afresh each time, from relative paths, so that a fault planted in rtl/ reaches
 # the ECO's bench.
@@ -129,90 +106,13 @@ eco-src:
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
 	patch -s -p1 -d $(ECO_SRC) < eco/tests.patch
 
-$(eval $(call eco_step,eco-synth,eco-src,$(ECO_RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc,\
-  $(ECO_RESULTS)/1_2_yosys.v,$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth))
-
-# The patch starts from release 1.2's final database as make rebuilds it, and from its committed
-# scan view, which the release's rebuilt check holds to that database.
-ECO_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_PATCH  = $(PYTHON) flow/eco/compare.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_LIB) \
-             $(ECO_RESULTS)/eco_patch.json && \
-             cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
-             openroad -python -no_splash -exit flow/eco/patch_db.py $(RESULTS)/6_final.odb \
-             $(ECO_RESULTS)/eco_patch.json views/sylph_ce_scan.txt $(ECO_RESULTS)/eco_1_patched.odb $(ECO_RESULTS) \
-             2>&1 | tee $(ECO_RESULTS)/eco_1_patch.log && \
-             $(PYTHON) flow/eco/frozen.py $(ECO_RESULTS)/eco_cells.txt $(ECO)/sylph_ce_eco.frozen.toml
-
-# The ECO's [frozen] table is generated from the patch and committed; eco-frozen-commit renews it.
-.PHONY: eco-frozen eco-frozen-commit
-eco-frozen: eco-patch
-	diff -u signoff/sylph_ce_eco.frozen.toml $(ECO)/sylph_ce_eco.frozen.toml
-
-eco-frozen-commit: eco-patch
-	cp $(ECO)/sylph_ce_eco.frozen.toml signoff/sylph_ce_eco.frozen.toml
-
-$(eval $(call eco_step,eco-patch,eco-synth final,flow/eco/compare.py flow/eco/patch_db.py flow/eco/frozen.py \
-  views/sylph_ce_scan.txt,$(ECO_RESULTS)/eco_1_patched.odb,$(ECO_PATCH)))
-
-$(eval $(call eco_step,eco-place,eco-patch,flow/eco/place.tcl,$(ECO_RESULTS)/eco_2_placed.odb,\
-  $(ECO_ORFS) run RUN_SCRIPT=flow/eco/place.tcl RUN_LOG_NAME_STEM=eco_2_place))
-
-# HOLD
-# The new scan links and the short paths into added registers take hold buffers on the patch's own
-# nets (flow/eco/hold.tcl). The buffered database is placed and routed again by the same steps, in
-# a variant folder of its own.
-ECO_HOLD_RESULTS := $(WORK)/results/asap7/sylph_ce/eco_hold
-ECO_HOLD = rm -rf $(ECO_HOLD_RESULTS) && \
-           ECO_HOLD_DIR=$(CURDIR)/$(ECO_HOLD_RESULTS) $(ECO_ORFS) run RUN_SCRIPT=flow/eco/hold.tcl \
-             RUN_LOG_NAME_STEM=eco_4_hold && \
-           if [ -s $(ECO_HOLD_RESULTS)/eco_cells.txt ]; then \
-             $(subst FLOW_VARIANT=eco,FLOW_VARIANT=eco_hold,$(ECO_ORFS)) run RUN_SCRIPT=flow/eco/place.tcl \
-               RUN_LOG_NAME_STEM=eco_2_place && \
-             flow/eco/route.sh $(ECO_HOLD_RESULTS) eco_2_placed.odb eco_nets.txt eco_cells.txt eco_3_routed.odb \
-               $(NUM_CORES) && \
-             cp $(ECO_HOLD_RESULTS)/eco_3_routed.odb $(ECO_RESULTS)/eco_4_held.odb; \
-           else \
-             cp $(ECO_RESULTS)/eco_3_routed.odb $(ECO_RESULTS)/eco_4_held.odb; \
-           fi
-
-$(eval $(call eco_step,eco-hold,eco-route,flow/eco/hold.tcl flow/eco/hold_apply.tcl flow/eco/place.tcl \
-  flow/eco/route.sh flow/eco/route_changed.tcl flow/eco/wires.tcl,$(ECO_RESULTS)/eco_4_held.odb,$(ECO_HOLD)))
-
-# REPAIR
-# The ECO's routed database goes through release 1.2's own routed repair (same-footprint Vt swaps
-# for setup, slew and hold), read from 5_3_fillcell.odb and 5_route.sdc of the ECO's variant, and
-# then through the same final stage.
-ECO_REPAIR = cp $(ECO_RESULTS)/eco_4_held.odb $(ECO_RESULTS)/5_3_fillcell.odb && \
-             cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc && \
-             $(ECO_ORFS) run RUN_SCRIPT=flow/eco/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-$(eval $(call eco_step,eco-repair,eco-hold,$(ECO_INPUTS),$(ECO_RESULTS)/5_4_eco.odb,$(ECO_REPAIR)))
-
-$(eval $(call eco_step,eco-final,eco-repair,flow/config.mk $(FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,\
-  cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
-  $(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
-
-# The routing method's trial on release 1.2's final database: one buffer on one net, routed in the
-# scratch session, with the other nets' wiring compared afterwards.
-.PHONY: eco-trial
-eco-trial: final
-	mkdir -p $(ECO)/trial
-	ECO_WORK=$(CURDIR)/$(ECO)/trial ECO_BASE=$(CURDIR)/$(RESULTS)/6_final.odb \
-	  openroad -no_splash -exit flow/eco/trial_buffer.tcl 2>&1 | tee $(ECO)/trial/trial.log
-
-# Only the changed nets are routed, in a scratch session that holds every other net.
-ECO_ROUTE = flow/eco/route.sh $(ECO_RESULTS) eco_2_placed.odb eco_nets.txt eco_cells.txt eco_3_routed.odb $(NUM_CORES)
-
-$(eval $(call eco_step,eco-route,eco-place,flow/eco/route.sh flow/eco/route_changed.tcl flow/eco/wires.tcl,\
-  $(ECO_RESULTS)/eco_3_routed.odb,$(ECO_ROUTE)))
-
 # SIGN-OFF
 # The verdict is the last line of the output. Every verdict other than FAIL and ERROR exits 0, so the
 # line itself is checked too.
 verdict = mkdir -p $(dir $(2)); signoff run $(CONFIG) $(1) -j $(NUM_CORES) --out $(2) 2>&1 | tee $(2).log; \
   tail -n 1 $(2).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
-.PHONY: lint-signoff lint-signoff-eco early signoff signoff-base signoff-eco
+.PHONY: lint-signoff lint-signoff-eco early signoff signoff-base
 lint-signoff:
 	$(call verdict,--only lock$(,)design$(,)bench$(,)mutants$(,)coverage,$(BUILD)/ci/signoff)
 
@@ -226,10 +126,10 @@ verdict-eco-lint:
 early: globalplace
 	$(call verdict,--early $(PLACED),$(BUILD)/ci/early)
 
-# The whole sign-off (SIGNOFF_ARGS=--record renews runs/signoff.csv): release 1.2, then the ECO
-# of revision 2, each with its idle and fifth-load power runs and the project's own checks. These
-# run even after a failing verdict, and the target fails if any of them does.
-signoff: signoff-base signoff-eco eco-power-fixed
+# The whole sign-off (SIGNOFF_ARGS=--record renews runs/signoff.csv), with the idle and fifth-load
+# power runs and the project's own checks. These run even after a failing verdict, and the target
+# fails if any of them does.
+signoff: signoff-base
 
 define full_signoff
 	mkdir -p $(2)
@@ -246,10 +146,6 @@ endef
 
 signoff-base: final power-check views
 	$(call full_signoff,$(CONFIG),$(BUILD)/signoff,sylph_ce,$(RESULTS),)
-
-signoff-eco: eco-final eco-views
-	$(call full_signoff,signoff/sylph_ce_eco.toml,$(BUILD)/signoff_eco,sylph_ce_eco,$(ECO_RESULTS),\
-	  SIGNOFF_NAME=sylph_ce_eco DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb)
 
 , := ,
 
@@ -292,14 +188,9 @@ clean:
 picture: place
 	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/3_place.odb runs/placed.png
 
-.PHONY: picture-routed picture-eco
+.PHONY: picture-routed
 picture-routed: final
 	openroad -python -no_splash -exit scripts/layout_picture.py $(RESULTS)/6_final.odb runs/routed.png
-
-# The ECO's routed design, with the added cells and hold buffers marked.
-picture-eco: eco-final
-	openroad -python -no_splash -exit scripts/layout_picture.py $(ECO_RESULTS)/6_final.odb runs/routed_eco.png \
-	  $(ECO_RESULTS)/eco_cells.txt $(ECO_HOLD_RESULTS)/eco_cells.txt
 
 # PIN ORDER
 # The published pin order for the neighbors, from the final database, with the functional budgets.
@@ -325,26 +216,3 @@ views-commit: views
 	mkdir -p views
 	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
 	cp $(BUILD)/views/pin_order.rst doc/pin_order.rst
-
-# The ECO keeps release 1.2's abstract and pin order, which its rebuilt check holds, and commits its
-# own models and scan view under views/eco.
-ECO_COMMITTED_VIEWS := sylph_ce_slow.lib sylph_ce_fast.lib sylph_ce_scan.txt
-
-# Full-load power of revision 2 with FIX set (candidate 3 for every group), for the record.
-.PHONY: eco-power-fixed
-eco-power-fixed: eco-final eco-src
-	rm -rf $(ECO)/cases_fixed
-	$(PYTHON) scripts/fixed_load_case.py $(ECO_SRC) 3 $(ECO)/cases_fixed
-	signoff run signoff/sylph_ce_eco.toml --only power -D cases=$(ECO)/cases_fixed -j $(NUM_CORES) \
-	  --out $(BUILD)/signoff_eco/power_fixed 2>&1 | tee $(BUILD)/signoff_eco/power_fixed.log
-	tail -n 1 $(BUILD)/signoff_eco/power_fixed.log | grep -q '^SIGNOFF PARTIAL'
-
-.PHONY: eco-views eco-views-commit
-eco-views: eco-final
-	scripts/views.sh $(ECO_RESULTS) $(ECO)/views
-	openroad -python -no_splash -exit scripts/pin_order.py $(ECO_RESULTS)/6_final.odb constraints/func.sdc \
-	  $(ECO)/views/pin_order.rst
-
-eco-views-commit: eco-views
-	mkdir -p views/eco
-	cp $(addprefix $(ECO)/views/,$(ECO_COMMITTED_VIEWS)) views/eco/

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/err_select.sv b/rtl/err_select.sv
---- a/rtl/err_select.sv
-+++ b/rtl/err_select.sv
+--- a/rtl/err_select.sv	2026-12-25 09:53:12.524109019 +0000
++++ b/rtl/err_select.sv	2026-12-25 09:53:12.551772011 +0000
 @@ -11,6 +11,8 @@
    input  logic          fin_group_end,
    input  logic          fin_par,
@@ -127,8 +127,8 @@ diff -ruN a/rtl/err_select.sv b/rtl/err_select.sv
  
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
---- a/rtl/reg_file.sv
-+++ b/rtl/reg_file.sv
+--- a/rtl/reg_file.sv	2026-12-25 09:53:12.524421114 +0000
++++ b/rtl/reg_file.sv	2026-12-25 09:53:12.552193221 +0000
 @@ -21,6 +21,8 @@
  
    // configuration
@@ -163,7 +163,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
      end
    end
  
-@@ -133,7 +139,7 @@
+@@ -149,7 +155,7 @@
    always_comb begin
      case (access_addr)
        ADDR_ID:         access_rdata = ID_VALUE;
@@ -173,8 +173,8 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
        ADDR_PERR_COUNT: access_rdata = {16'd0, perr_count};
        ADDR_DROP_COUNT: access_rdata = {16'd0, drop_count};
 diff -ruN a/rtl/sched.sv b/rtl/sched.sv
---- a/rtl/sched.sv
-+++ b/rtl/sched.sv
+--- a/rtl/sched.sv	2026-12-25 09:53:12.524539626 +0000
++++ b/rtl/sched.sv	2026-12-25 09:53:12.552491079 +0000
 @@ -20,6 +20,8 @@
    input  logic [8:0]   tag_err_rb1,
    output logic         credit_sent,
@@ -221,9 +221,9 @@ diff -ruN a/rtl/sched.sv b/rtl/sched.sv
      if (st_v[SF] && st_ps[SF]) begin
        fin_first <= st_tag[SF][0];
 diff -ruN a/rtl/sylph_ce.sv b/rtl/sylph_ce.sv
---- a/rtl/sylph_ce.sv
-+++ b/rtl/sylph_ce.sv
-@@ -239,6 +239,8 @@
+--- a/rtl/sylph_ce.sv	2026-12-25 09:53:12.524722900 +0000
++++ b/rtl/sylph_ce.sv	2026-12-25 09:53:12.552772687 +0000
+@@ -241,6 +241,8 @@
  
    // SCHEDULE
    logic [11:0]      active;
@@ -232,7 +232,7 @@ diff -ruN a/rtl/sylph_ce.sv b/rtl/sylph_ce.sv
    logic             coef_ce;
    logic [7:0]       coef_addr;
    logic [LANES-1:0] lane_load;
-@@ -253,6 +255,8 @@
+@@ -255,6 +257,8 @@
    logic             fin_group_end;
    logic             fin_par;
    logic [2:0]       fin_set;
@@ -241,7 +241,7 @@ diff -ruN a/rtl/sylph_ce.sv b/rtl/sylph_ce.sv
    logic [23:0]      fin_tgt;
    logic [8:0]       fin_rb;
    logic [3:0]       fin_re;
-@@ -285,6 +289,8 @@
+@@ -287,6 +291,8 @@
      .tag_err_rb1   (tag_err_rb1),
      .credit_sent   (credit_sent),
      .active        (active),
@@ -250,7 +250,7 @@ diff -ruN a/rtl/sylph_ce.sv b/rtl/sylph_ce.sv
      .d_valid       (d_valid),
      .d_pass        (d_pass),
      .d_base_g      (d_base_g),
-@@ -308,6 +314,8 @@
+@@ -310,6 +316,8 @@
      .fin_group_end (fin_group_end),
      .fin_par       (fin_par),
      .fin_set       (fin_set),
@@ -259,7 +259,7 @@ diff -ruN a/rtl/sylph_ce.sv b/rtl/sylph_ce.sv
      .fin_tgt       (fin_tgt),
      .fin_rb        (fin_rb),
      .fin_re        (fin_re),
-@@ -376,6 +384,8 @@
+@@ -378,6 +386,8 @@
      .fin_group_end (fin_group_end),
      .fin_par       (fin_par),
      .fin_set       (fin_set),
@@ -268,7 +268,7 @@ diff -ruN a/rtl/sylph_ce.sv b/rtl/sylph_ce.sv
      .fin_tgt       (fin_tgt),
      .lane_acc_i    (lane_acc_i),
      .lane_acc_q    (lane_acc_q),
-@@ -465,6 +475,8 @@
+@@ -467,6 +477,8 @@
      .hold_wait    (hold_wait),
      .commit       (commit),
      .active       (active),

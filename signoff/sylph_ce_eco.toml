@@ -1,5 +1,7 @@
 # Revision 2, built as a functional ECO on release 1.2's routed database. Design, bench, cases and
-# model are the patched copy under build/eco/src (make eco-src).
+# model are the patched copy under build/eco/src (make eco-src). From this commit only its lock,
+# design and bench checks run (make lint-signoff-eco): the layout that [files], the goals and the
+# rebuilt views judge is built by the Makefile of commit dc0dbfd (make signoff-eco there).
 include = ["signoff/sylph_ce_eco.limits.toml", "signoff/sylph_ce.power.toml", "signoff/sylph_ce_eco.frozen.toml"]
 name = "sylph_ce_eco"
 design = "eco/design.json"
