@@ -78,7 +78,8 @@ Clocks
    * - ``cfg_clk``
      - 10 ns (100 MHz)
      - The register bus master's clock, asynchronous to ``core_clk``. It must stay at least four
-       times slower than ``core_clk``.
+       times slower than ``core_clk``, and no slower than 100 MHz, because the minimum core reset
+       covers three 10 ns periods.
 
 In shift mode the tester drives both clocks at 10 ns.
 

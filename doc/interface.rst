@@ -176,18 +176,22 @@ after reset, plus one per ``crd_valid`` pulse, less one per symbol start. While 
 closed, a cycle with ``pil_valid`` high starts a symbol if a credit is in hand. If that pilot has no
 ``pil_first`` the symbol still starts, and position 0 is a protocol error. Without a credit the
 pilot is dropped and counted in ``DROP_COUNT``, whatever its marks. Pilots that arrive after the
-receiver closes are handled the same way.
+receiver closes are handled the same way, except the rest of a burst whose allocation does not fit
+(below).
 
 An allocation that does not fit (``pil_nrb`` of 0, or ``pil_rb + pil_nrb > 273`` at the first
 pilot) is a protocol error at position 0, and the symbol runs with one RB at
-``min(pil_rb, 272)``. Its receiver is then open for six cycles, and the rest of the burst is
-dropped and counted.
+``min(pil_rb, 272)``. Its receiver is then open for six cycles. The rest of the burst is then
+dropped and counted in ``DROP_COUNT``, with or without a credit in hand: every pilot up to and
+including the one with ``pil_last``. A cycle with ``pil_valid`` low ends the rest of the burst,
+and so does a pilot with ``pil_first``, which is handled as the start of the next burst. A gap,
+``pil_first`` or ``pil_last`` within the six cycles ends the burst there.
 
 A symbol with a protocol error is processed on its normal schedule, returns its credit and emits
 all its estimates. ``est_flag`` is set on every estimate of each RB group whose last RB is at most
 one RB before the first RB that holds an error position, because the group's windows and its
 winner reach one RB ahead. The sticky ``STATUS.perr`` bit is set and ``PERR_COUNT`` counts the
-symbol once.
+symbol once, as the symbol's receiver closes.
 
 Credits
 -------
@@ -274,7 +278,7 @@ registers are acknowledged and have no effect.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``busy`` (RO), [1] ``perr`` protocol error seen, [2] ``drop`` pilot dropped,
+     - [0] ``busy`` (RO), the engine has not drained, [1] ``perr`` protocol error seen, [2] ``drop`` pilot dropped,
        [3] ``wait`` a held write is waiting (RO)
    * - 0x03
      - ``PERR_COUNT``
@@ -380,10 +384,15 @@ Resets
        credit leaves once it has acted (see below). A register transfer in flight is completed
        after the reset by repeating the access with the same captured address and data. This
        includes a write whose acknowledge the master has seen, if it lowered ``reg_req`` less
-       than about two ``cfg_clk`` cycles before the reset ended.
+       than about two ``cfg_clk`` cycles before the reset ended. ``COEF_ADDR`` and
+       ``COEF_DATA0`` to ``COEF_DATA5`` read their reset values from the reset on, and take them
+       when the first register transfer after the reset completes. A ``COEF_WRITE`` that is that
+       transfer, such as the repeat of one that the reset interrupted, stores the words and the
+       address staged before the reset, so the repeat stores what the interrupted write stores
+       and changes no other word.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - Clears the register port's handshake and ``reg_ack``. ``reg_rdata`` keeps its value. The
+     - Clears the register port's handshake and ``reg_ack``. ``reg_rdata`` is not cleared. The
        core sees the request fall, discards a held write that is still waiting, and lowers its
        acknowledge. Pilots and estimates are not affected.
 
@@ -403,28 +412,32 @@ with R the first edge that samples it high again, a core reset runs as follows.
      - The registers on the root clock take the registered reset, among them the receiver, the
        credit logic, the register file and the core side of the register port. The clock-gate
        enable registers reset to 1 and open every coarse gate. ``crd_valid`` reads zero from the
-       output of this edge.
+       output of this edge. A register behind a coarse gate that is open at this edge takes the
+       reset too, so the ``est_`` outputs read zero from the output of this edge when their gate
+       is open.
    * - 3
-     - The registers behind the coarse gates take the reset. Every ``est_`` output reads zero
-       from the output of this edge.
+     - The registers behind the other coarse gates take the reset. Every ``est_`` output reads
+       zero from the output of this edge at the latest.
    * - R
      - The registered reset still acts, so the outputs of this edge are zero as well. A pilot
        sampled at this edge is accepted.
    * - R + 1
      - The registered reset has risen and the block runs.
 
-Every ``est_`` output and ``crd_valid`` therefore read zero from the output of the third edge
-through the output of edge R. A pilot sampled before R is ignored, because the receiver is still
+``crd_valid`` reads zero from the output of edge 2, and every ``est_`` output from the output of
+edge 2 or 3, through the output of edge R. A pilot sampled before R is ignored, because the receiver is still
 held in reset at the edge after it. A pilot sampled at R or later is accepted and runs on the
 normal schedule. While ``core_rst_n`` is low, ``reg_ack`` cannot rise for a new access. While
-``cfg_rst_n`` is low, ``reg_req`` is ignored. An access may start in the first cycle after either
+``cfg_rst_n`` is low, ``reg_req`` is ignored. It is sampled again from the first ``cfg_clk`` edge
+that samples ``cfg_rst_n`` high, and a request that is high then, also one held high through the
+reset, starts a new transfer. An access may start in the first cycle after either
 reset ends.
 
 The minimum core reset is 41 ``core_clk`` cycles. Thirty-nine of them (36.7 ns) cover three
 ``cfg_clk`` periods with margin, which clears a transfer that the core had acknowledged just
 before the reset. The other two are the lead before the gated registers take the reset, one edge
-in the reset register and one in the clock-gate enable registers. With a reset of two edges the
-gated registers clear only at edge R, so the outputs sampled at R still hold their values from
+in the reset register and one in the clock-gate enable registers. With a reset of two edges a
+register behind a closed gate clears only at edge R, so the outputs sampled at R still hold their values from
 before the reset. The registered reset lasts one edge past the pin, but that edge is not counted,
 because the neighbor and the register master see the pin. The minimum ``cfg_clk`` reset
 covers the core seeing the request fall and its acknowledge falling back through the synchronizer.

@@ -309,7 +309,7 @@ is low meets a receiver that the registered reset still holds at the next edge.
 While the registered reset is low every coarse clock-gate enable is forced on, so that gated
 registers see the reset. The force is the synchronous reset of the schedule's enable registers,
 which reset to 1. The gates therefore open from the third edge at which the pin is low, the gated
-registers clear at that edge, and the minimum core reset includes this two-edge lead. The reset
+registers clear at that edge (a register whose gate is already open clears one edge earlier), and the minimum core reset includes this two-edge lead. The reset
 does not reach the enables, because each gate takes its enable against the early clock near the
 root of the tree.
 
