@@ -31,7 +31,9 @@ endif
 KEY_TEXT = $(subst ",,$(subst ',,$(TOOLS) $(ORFS_ARGS)))
 
 # STAGE INPUTS
-SYNTH_INPUTS      = design.json $(RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc
+# design.json's file list reaches the key through VERILOG_FILES in the flow arguments; the rest of
+# it describes the bench and the checks, so a new bench run does not build the layout again.
+SYNTH_INPUTS      = $(RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc
 FLOORPLAN_INPUTS  = flow/floorplan/macros.tcl flow/floorplan/pins.tcl flow/floorplan/pdn.tcl \
                     flow/scan/swap.tcl
 GLOBALPLACE_INPUTS = flow/hooks/global_place.tcl flow/scan/stitch.tcl flow/hooks/placed_check.tcl
