@@ -43,8 +43,10 @@ reading of the plan and the requirements.
        performed, and pin-to-core paths carry 5 ns port delays against a 941 ps bound.
      - Every ``reg_`` pin registered in ``cfg_clk`` flops cleared by ``cfg_rst_n``, ``reg_ack`` and
        ``reg_rdata`` from ``cfg_clk`` flops, read-data holding register without reset, minimum
-       core reset of at least three ``cfg_clk`` periods.
-     - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``, and the crossing check of sign-off. Bench runs pass, and the crossing check passes on the routed netlist (run G, runs/14-closing-run.rst). Fault ``reg_ack_in_core_reset`` fails ``reset_core``.
+       core reset of at least three ``cfg_clk`` periods. A request still high after a core reset
+       is performed again; the coefficient staging keeps its words until the first transfer after
+       the reset completes, so a repeated ``COEF_WRITE`` stores the master's word.
+     - Bench runs ``reset_core``, ``reset_cfg``, ``reset_both``, ``repairs`` (a ``COEF_WRITE`` held, and one acknowledged, into a core reset), and the crossing check of sign-off. Bench runs pass, and the crossing check passes on the routed netlist (run G, runs/14-closing-run.rst). Fault ``reg_ack_in_core_reset`` fails ``reset_core``; release 1.2's RTL fails ``repairs``.
    * - DR-05
      - serious
      - A coefficient write meets the one-per-cycle coefficient read of a starting burst, and an
@@ -68,8 +70,9 @@ reading of the plan and the requirements.
      - serious
      - After a core reset alone the block cannot know how many credits the neighbor holds.
      - The neighbor's counter is reset by ``core_rst_n`` and starts at one. Pilots without a credit
-       are dropped and counted.
-     - Bench runs ``reset_core`` and ``proto``. Passes. Fault ``credits_kept_in_reset`` fails the bench.
+       are dropped and counted, and so is the rest of a burst whose allocation does not fit, which
+       returns one credit.
+     - Bench runs ``reset_core``, ``proto`` and ``repairs`` (a 600-pilot burst past RB 272). Passes. Fault ``credits_kept_in_reset`` fails the bench; release 1.2's RTL fails ``repairs``.
    * - DR-09
      - serious
      - From a random start state a coarse gate whose registered enable starts at 0 never opens
