@@ -265,7 +265,7 @@ that plan before the work started. The runs that cover them are recorded in runs
        changed nets are routed, and their wires are copied back into the patched database.
        Held nets with wires over an added cell, and those the router names in a violation, are
        torn and routed again with the changed nets.
-     - ``make eco-trial`` on release 1.2's database: 2 nets routed in 44 s, 0 violations, only the
+     - ``make eco-trial`` (Makefile of commit dc0dbfd) on release 1.2's database: 2 nets routed in 44 s, 0 violations, only the
        two trial nets rewired. The ECO's route logs (runs/19-eco-rev2.rst): 1,692 nets, then 2 torn
        nets, routed clean by the router. The sign-off of the ECO's first database still fails
        routing (377 corner-spacing markers between ECO wires and held wires, which the scratch
@@ -319,6 +319,7 @@ The minor points were folded into the job: the ECO configuration has its own loc
 with the block's limits; the registers to patch come from a register-by-register comparison of the
 two netlists (``reg_if``'s ``rdata_hold`` changes through the ID and ``ACTIVE`` read-back); new flops
 join ``core_clk`` chains near their unit and never the ``cfg_clk`` chain; the ECO's synthesis writes
-a flow variant of its own; ``make signoff`` covers the ECO; new cells may be resized and buffered
+a flow variant of its own; ``make signoff`` covered the ECO while its layout was built (up to
+commit dc0dbfd); new cells may be resized and buffered
 while start cells take only Vt swaps; the rerouted-net bound allows for torn neighbours; the
 documents describe both revisions; ``fixed`` is the bench's twelfth and last run.
