@@ -83,12 +83,14 @@ for { set round 0 } { $round < 5 } { incr round } {
 utl::info FLW 732 "Swapped $swapped cells on setup paths under $setup_target_ps ps to SLVT."
 
 # SIGNAL SLEW
-# A buffer that drives a pin with over 300 ps of slew at the slow corner (the limit is 320) takes
-# its SLVT cell as well.
+# A cell that drives a pin with over 280 ps of slew at the slow corner (the limit is 320) takes
+# its SLVT cell as well. In run L an AO21x1, which the rule then skipped as it took buffers only
+# and from 300 ps, drove a buffer's input with 322.8 ps in sign-off's analysis; the 40 ps leave
+# room for sign-off's own extraction.
 set slew_swapped 0
 foreach pin [get_pins -hierarchical -filter "direction == input" *] {
   set slew [get_property $pin slew_max]
-  if { $slew eq "" || $slew <= 300 } {
+  if { $slew eq "" || $slew <= 280 } {
     continue
   }
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -97,7 +99,7 @@ foreach pin [get_pins -hierarchical -filter "direction == input" *] {
   }
   set inst [sta::sta_to_db_inst [$driver instance]]
   set faster [faster_master $inst]
-  if { ![string match BUF* [[$inst getMaster] getName]] || $faster == "NULL" } {
+  if { $inst == "NULL" || $faster == "NULL" } {
     continue
   }
   replace_cell [get_cells -of_objects $driver] [$faster getName]
