@@ -199,3 +199,13 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 409 (routing check), 165 (deck, judged windows)
      - not measured (placement check not run)
      - 19-eco-rev2.rst
+   * - Run L, release 1.3
+     - 7555ea4 (built), 4c820f5 (first sign-off), 519ac6a (signed off), 183b51b (released)
+     - GDS after the routed repair stage; first sign-off FAIL on one slew pin (322.8 ps at SS); with the repair stage's slew rule widened, sign-off PASS (30) at 519ac6a
+     - +13.4 (sign-off, func SS)
+     - 0
+     - +7.8 (shift FF)
+     - 0
+     - 0 (router and deck)
+     - 8,752
+     - 20-run-l.rst
