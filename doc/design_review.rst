@@ -238,8 +238,8 @@ fixed).
        against run J, with the global-route power estimate). Run K's tree stage gave run J's
        figures (runs/18-run-k.rst).
 
-Release 1.3 job review
-----------------------
+Revision 2 ECO review
+---------------------
 
 A reading of the requirements, the specification, the RTL of ``reg_file``, ``sched`` and
 ``err_select``, release 1.2's sign-off configuration, the routed ECO stage's record
