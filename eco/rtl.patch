@@ -1,6 +1,6 @@
 diff -ruN a/rtl/err_select.sv b/rtl/err_select.sv
---- a/rtl/err_select.sv	2026-12-25 09:53:12.524109019 +0000
-+++ b/rtl/err_select.sv	2026-12-25 09:53:12.551772011 +0000
+--- a/rtl/err_select.sv	2026-12-25 15:20:19.156400923 +0000
++++ b/rtl/err_select.sv	2026-12-25 15:20:19.186316098 +0000
 @@ -11,6 +11,8 @@
    input  logic          fin_group_end,
    input  logic          fin_par,
@@ -127,8 +127,8 @@ diff -ruN a/rtl/err_select.sv b/rtl/err_select.sv
  
    always_ff @(posedge clk) begin
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
---- a/rtl/reg_file.sv	2026-12-25 09:53:12.524421114 +0000
-+++ b/rtl/reg_file.sv	2026-12-25 09:53:12.552193221 +0000
+--- a/rtl/reg_file.sv	2026-12-25 15:20:19.156599385 +0000
++++ b/rtl/reg_file.sv	2026-12-25 15:20:19.186773556 +0000
 @@ -21,6 +21,8 @@
  
    // configuration
@@ -173,8 +173,8 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
        ADDR_PERR_COUNT: access_rdata = {16'd0, perr_count};
        ADDR_DROP_COUNT: access_rdata = {16'd0, drop_count};
 diff -ruN a/rtl/sched.sv b/rtl/sched.sv
---- a/rtl/sched.sv	2026-12-25 09:53:12.524539626 +0000
-+++ b/rtl/sched.sv	2026-12-25 09:53:12.552491079 +0000
+--- a/rtl/sched.sv	2026-12-25 15:20:19.156706486 +0000
++++ b/rtl/sched.sv	2026-12-25 15:20:19.187042740 +0000
 @@ -20,6 +20,8 @@
    input  logic [8:0]   tag_err_rb1,
    output logic         credit_sent,
@@ -221,8 +221,8 @@ diff -ruN a/rtl/sched.sv b/rtl/sched.sv
      if (st_v[SF] && st_ps[SF]) begin
        fin_first <= st_tag[SF][0];
 diff -ruN a/rtl/sylph_ce.sv b/rtl/sylph_ce.sv
---- a/rtl/sylph_ce.sv	2026-12-25 09:53:12.524722900 +0000
-+++ b/rtl/sylph_ce.sv	2026-12-25 09:53:12.552772687 +0000
+--- a/rtl/sylph_ce.sv	2026-12-25 15:20:19.156861617 +0000
++++ b/rtl/sylph_ce.sv	2026-12-25 15:20:19.187358061 +0000
 @@ -241,6 +241,8 @@
  
    // SCHEDULE

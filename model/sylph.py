@@ -265,7 +265,7 @@ class Model:
         # The coefficient staging keeps its words through a core reset but reads as reset until
         # the first register transfer after the reset, which clears it (_settle).
         self.stale = True
-        self.alloc_rest = False
+        self.burst = None                        # (port, sym) of a burst that runs on
         self.active = ACTIVE_RESET
         self.status = 0
         self.perr_count = 0
@@ -286,7 +286,7 @@ class Model:
             self.drive([IDLE_LINE])
             cycles -= 1
         if cycles > 0:
-            self.alloc_rest = False
+            self.burst = None
         self.now += cycles
 
     def drive(self, lines):
@@ -334,14 +334,20 @@ class Model:
     # receiver
 
     def _sample(self, edge, line):
-        # The rest of a burst whose allocation does not fit is dropped, up to a cycle without a
-        # pilot, a pilot with the first mark or the pilot with the last mark.
-        rest = self.alloc_rest and not line.first
-        if not line.valid or line.first or line.last:
-            self.alloc_rest = False
+        # The rest of a burst is dropped and counted, with or without a credit: a pilot after the
+        # receiver closes with no gap since, no first mark and the port and symbol of the burst's
+        # first pilot, up to and including the one with the last mark. A gap, a first or last mark,
+        # or after the close a pilot of another port or symbol, ends the burst.
         if self.receiving is not None:
             self._receive(edge, line)
-        elif line.valid:
+            if not line.valid or line.first or line.last:
+                self.burst = None
+        elif not line.valid:
+            self.burst = None
+        else:
+            rest = not line.first and self.burst == (line.port, line.sym)
+            if not rest or line.last:
+                self.burst = None
             if rest or self.credits_at(edge) == 0:
                 self.drop_count = min(self.drop_count + 1, COUNT_MAX)
                 self.status |= STATUS_DROP
@@ -375,7 +381,7 @@ class Model:
                         cur=np.zeros((6 * nrb, 2), dtype=np.int64))
         if not fits:
             symbol.flag_error(0)
-            self.alloc_rest = not line.last
+        self.burst = None if line.last else (line.port, line.sym)
         self.chain_end = start + symbol.slots
         self.credit_edges.append(symbol.credit_edge)
         self.drain_edge = symbol.last_estimate_edge

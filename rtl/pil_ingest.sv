@@ -99,14 +99,16 @@ module pil_ingest (
   logic [9:0]  first_rb3;                // 3 * first RB
   logic        start_err;
   logic        other;
-  logic        alloc_rest;               // the burst of a bad allocation runs on
+  logic        same_burst;               // port and symbol of the burst's first pilot
+  logic        burst_on;                 // the last symbol's burst has not ended
   logic        rest_pilot;
 
-  // The rest of a burst whose allocation does not fit is dropped after its one-RB symbol: every
-  // pilot after the receiver closes, up to a cycle without a pilot, a pilot with pil_first or the
-  // pilot with pil_last.
+  // The rest of a burst is dropped and counted, with or without a credit: a pilot after the
+  // receiver closes that continues the burst (no cycle without a pilot since, no pil_first, the
+  // port and symbol of the burst's first pilot), up to and including the one with pil_last.
   assign closed_pilot = in_valid && !open;
-  assign rest_pilot   = closed_pilot && alloc_rest && !in_first;
+  assign same_burst   = in_port == port0 && in_sym == sym0;
+  assign rest_pilot   = closed_pilot && burst_on && !in_first && same_burst;
   assign sym_start    = closed_pilot && credits != 2'd0 && !rest_pilot;
 
   // A fitting allocation never starts above RB 272, so clamping the first RB covers both cases.
@@ -133,7 +135,7 @@ module pil_ingest (
   logic [23:0] pilot;
 
   assign at_last = pos_k == 3'd5 && rb_left == 9'd0;
-  assign pos_err = !in_valid || in_rb != exp_rb || in_port != port0 || in_sym != sym0
+  assign pos_err = !in_valid || in_rb != exp_rb || !same_burst
                    || in_nrb != nrb0 || in_first || in_last != at_last;
   assign pilot   = in_valid ? in_pilot : 24'd0;
 
@@ -154,13 +156,15 @@ module pil_ingest (
     end
   end
 
+  // A cycle without a pilot, pil_first or pil_last ends the burst, open or closed; after the
+  // close, so does a pilot of another port or symbol, which is taken as the next burst's first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_rest <= 1'b0;
+      burst_on <= 1'b0;
     end else if (sym_start) begin
-      alloc_rest <= alloc_bad && !in_last;
-    end else if (!in_valid || in_first || in_last) begin
-      alloc_rest <= 1'b0;
+      burst_on <= !in_last;
+    end else if (!in_valid || in_first || in_last || (!open && !same_burst)) begin
+      burst_on <= 1'b0;
     end
   end
 

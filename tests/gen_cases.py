@@ -814,10 +814,47 @@ def alloc_burst_part(run, mark):
     return mark + 1
 
 
+def burst_rest_part(run, mark):
+    """The rest of any burst after its receiver closes is dropped and counted and returns no
+    credit; a pilot with another port or symbol ends it and starts the next port-symbol, with or
+    without its first mark. Uses marks mark and mark + 1 and returns the next free one."""
+    # the core side waits for the counter reads before
+    run.cfg_mark(mark)
+    run.wait_cfg(mark)
+    rng = np.random.default_rng(115)
+    values = rng.integers(-600, 600, (800, 2))
+    perr = run.model.perr_count
+    drop = run.model.drop_count
+
+    lines = [Line(1, int(p == 0), int(p == 599), 4, 0, 30 + p // 6, 2, *values[p]) for p in range(600)]
+    run.sym(lines, comment="600 pilots on a 2-RB allocation, no last mark at the close")
+    run.wait_quiet(50)
+
+    lines = [Line(1, int(p == 0), 0, 2, 2, 200 + p // 6, 150, *values[p]) for p in range(200)]
+    run.sym(lines, comment="200 pilots, allocation past RB 272, no last mark")
+    run.sym([Line(1, 0, int(n == 17), 2, 3, 10 + n // 6, 3, *values[200 + n]) for n in range(18)],
+            wait_credit=False, comment="the next symbol follows at once without its first mark")
+    run.wait_quiet(50)
+
+    # a rest whose nrb and RB vary stays one port-symbol; another port ends it
+    lines = [Line(1, int(p == 0), 0, 5, 4, 60 + p // 6, 2, *values[p]) for p in range(12)]
+    lines += [Line(1, 0, 0, 5, 4, 70 + p, 7 + p % 3, *values[12 + p]) for p in range(100)]
+    run.sym(lines, comment="2-RB symbol, a rest of 100 pilots whose RB and nrb vary")
+    run.sym([Line(1, 0, int(n == 5), 6, 4, 90, 1, *values[300 + n]) for n in range(6)],
+            wait_credit=False, comment="another port follows at once without its first mark")
+    run.wait_quiet(50)
+    run.core_mark(mark + 1)
+    run.wait_core(mark + 1)
+    run.read(REG_PERR_COUNT, perr + 5, "counters")
+    run.read(REG_DROP_COUNT, drop + 588 + 194 + 100)
+    return mark + 2
+
+
 def run_repairs():
     run = Run("repairs")
     mark = coef_repeat_part(run, 1)
-    alloc_burst_part(run, mark)
+    mark = alloc_burst_part(run, mark)
+    burst_rest_part(run, mark)
     return run
 
 

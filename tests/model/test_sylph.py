@@ -473,6 +473,45 @@ def test_rest_of_bad_allocation_burst_ends(model, end):
     assert send(model, after, wait=False) is not None
     assert model.read(REG_DROP_COUNT) == 54 and len(model.symbols) == 2
 
+def test_rest_of_fitting_burst_dropped(model):
+    lines = [Line(1, int(p == 0), int(p == 599), 4, 0, 30 + p // 6, 2, p % 50, -(p % 50)) for p in range(600)]
+    symbol = send(model, lines)
+    assert len(model.symbols) == 1 and (symbol.nrb, symbol.error_rb) == (2, 1)
+    assert model.read(REG_PERR_COUNT) == 1 and model.read(REG_DROP_COUNT) == 588
+    assert model.credits_at(model.now + 1) == 1 and len(symbol.fields["i"]) == 24
+
+
+@pytest.mark.parametrize("change", ["port", "sym"])
+def test_next_port_symbol_ends_rest(model, change):
+    lines = [Line(1, int(p == 0), 0, 2, 2, 200 + p // 6, 150, p, p) for p in range(200)]
+    port, sym = (3, 2) if change == "port" else (2, 3)
+    after = [Line(1, 0, int(n == 17), port, sym, 10 + n // 6, 3, n, n) for n in range(18)]
+    send(model, lines)
+    second = send(model, after, wait=False)
+    assert second is not None and second.error_rb == 0 and second.nrb == 3
+    assert model.read(REG_PERR_COUNT) == 2 and model.read(REG_DROP_COUNT) == 194
+
+
+def test_rest_stays_one_port_symbol_when_rb_and_nrb_vary(model):
+    lines = [Line(1, int(p == 0), 0, 5, 4, 60, 1, p, p) for p in range(6)]
+    lines += [Line(1, 0, int(p == 99), 5, 4, 70 + p, 7 + p % 3, p, p) for p in range(100)]
+    send(model, lines)
+    assert len(model.symbols) == 1 and model.read(REG_DROP_COUNT) == 100
+
+
+@pytest.mark.parametrize("end", ["first", "gap", "last"])
+def test_burst_ends_while_open(model, end):
+    lines = [Line(1, int(p == 0), 0, 5, 4, 60 + p // 6, 2, p, p) for p in range(12)]
+    if end == "gap":
+        lines[4] = Line()
+    else:
+        lines[4] = replace(lines[4], **{end: 1})
+    lines += [Line(1, 0, 0, 5, 4, 70, 2, p, p) for p in range(100)]
+    send(model, lines)
+    # dropped without a credit until the credit is back, then a second symbol and its rest
+    assert len(model.symbols) == 2 and model.read(REG_DROP_COUNT) == 100 - 12
+
+
 def test_counters_saturate(model):
     model.drop_count = 0xFFFE
     send(model, burst(0, 0, 0, 1, random_pilots(1)))
