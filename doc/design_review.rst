@@ -70,9 +70,11 @@ reading of the plan and the requirements.
      - serious
      - After a core reset alone the block cannot know how many credits the neighbor holds.
      - The neighbor's counter is reset by ``core_rst_n`` and starts at one. Pilots without a credit
-       are dropped and counted, and so is the rest of a burst whose allocation does not fit, which
-       returns one credit.
-     - Bench runs ``reset_core``, ``proto`` and ``repairs`` (a 600-pilot burst past RB 272). Passes. Fault ``credits_kept_in_reset`` fails the bench; release 1.2's RTL fails ``repairs``.
+       are dropped and counted, and so is the rest of any burst after its receiver closes, so a
+       burst returns one credit at most.
+     - Bench runs ``reset_core``, ``proto`` and ``repairs`` (600-pilot bursts past RB 272 and on a
+       2-RB allocation). Passes. Fault ``credits_kept_in_reset`` fails the bench; the RTL of
+       releases 1.2 and 1.3 fails ``repairs``.
    * - DR-09
      - serious
      - From a random start state a coarse gate whose registered enable starts at 0 never opens
@@ -153,8 +155,11 @@ reading of the plan and the requirements.
        comes back.
      - The burst length comes from ``pil_nrb``. A pilot with a credit in hand starts a symbol even
        without its first mark, and the receiver closes by count. The symbol is flagged and returns
-       its credit.
-     - Bench run ``proto``. Passes. Fault ``start_needs_first_mark`` fails ``proto``.
+       its credit. A pilot of another port or symbol is never taken for the rest of the burst
+       before it.
+     - Bench runs ``proto`` and ``repairs`` (a port-symbol without its first mark right after the
+       rest of a burst). Passes. Fault ``start_needs_first_mark`` fails ``proto``; the RTL of
+       release 1.3 fails ``repairs``.
    * - R2-6
      - serious
      - With two groups the first estimate of a 32-RB symbol leaves near cycle 800.

@@ -173,19 +173,26 @@ zero if it is low. A position is a protocol error if any of these holds:
 
 A burst may start only with a credit in hand. The block counts credits as the neighbor does: one
 after reset, plus one per ``crd_valid`` pulse, less one per symbol start. While the receiver is
-closed, a cycle with ``pil_valid`` high starts a symbol if a credit is in hand. If that pilot has no
-``pil_first`` the symbol still starts, and position 0 is a protocol error. Without a credit the
-pilot is dropped and counted in ``DROP_COUNT``, whatever its marks. Pilots that arrive after the
-receiver closes are handled the same way, except the rest of a burst whose allocation does not fit
-(below).
+closed, a cycle with ``pil_valid`` high starts a symbol if a credit is in hand, unless it is the
+rest of a burst (below). If that pilot has no ``pil_first`` the symbol still starts, and position 0
+is a protocol error. Without a credit the pilot is dropped and counted in ``DROP_COUNT``, whatever
+its marks.
+
+A burst starts one symbol at most and so returns one credit at most, whatever its protocol
+errors. After the receiver closes, each pilot
+that continues the burst is its rest: no cycle with ``pil_valid`` low since the burst's first
+pilot, no ``pil_first``, and the ``pil_port`` and ``pil_sym`` of the burst's first pilot, whatever
+its ``pil_rb`` and ``pil_nrb``. The rest is dropped and counted in ``DROP_COUNT``, with or without a
+credit in hand, up to and including the pilot with ``pil_last``. A pilot with ``pil_first`` or with
+another ``pil_port`` or ``pil_sym`` is not rest: it is handled as the first pilot of the next
+burst. While the receiver is open, a cycle with ``pil_valid`` low, a pilot with ``pil_first`` or
+the pilot with ``pil_last`` ends the burst there, and the pilots after the close start symbols as
+above.
 
 An allocation that does not fit (``pil_nrb`` of 0, or ``pil_rb + pil_nrb > 273`` at the first
 pilot) is a protocol error at position 0, and the symbol runs with one RB at
-``min(pil_rb, 272)``. Its receiver is then open for six cycles. The rest of the burst is then
-dropped and counted in ``DROP_COUNT``, with or without a credit in hand: every pilot up to and
-including the one with ``pil_last``. A cycle with ``pil_valid`` low ends the rest of the burst,
-and so does a pilot with ``pil_first``, which is handled as the start of the next burst. A gap,
-``pil_first`` or ``pil_last`` within the six cycles ends the burst there.
+``min(pil_rb, 272)``. Its receiver is then open for six cycles, and the pilots after them are the
+rest of the burst.
 
 A symbol with a protocol error is processed on its normal schedule, returns its credit and emits
 all its estimates. ``est_flag`` is set on every estimate of each RB group whose last RB is at most
