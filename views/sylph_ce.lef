@@ -2252,35 +2252,35 @@ MACRO sylph_ce
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER LVTP ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER RVTN ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER RVTP ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER SLVTN ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER SLVTP ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M1 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M2 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M3 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M4 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M5 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M6 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M7 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M8 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
     LAYER M9 ;
-     RECT  0 0.175 225.072 140.67 ;
+     RECT  0 0.256 225.072 140.67 ;
   END
 END sylph_ce
 END LIBRARY
