@@ -6,8 +6,8 @@ Sylph-CE is one flat hard block per receive antenna, 225.072 x 140.670 um, close
 register bus, scan, clocks and resets enter on the north edge. The south edge has no pins. The
 modem carries four instances. This note gives what the chip must provide and what it can rely on.
 Ports and registers are specified in the interface note (Sylph-CE interface), and the figures
-come from run L (run record Run L: the core reset and allocation-error repairs), which is release
-1.3. Where its figures differ from those of release 1.2 (run K), both are given.
+come from run M (run record Run M: the rest of a burst), which is release 1.4. Where its figures
+differ from those of release 1.3 (run L), both are given.
 
 Figures that rest on the SRAMs' typical-only views are marked as estimates. These are the power
 figures that include the SRAMs, the static drop, and the timing of paths through the SRAMs.
@@ -83,17 +83,18 @@ Clocks
 
 In shift mode the tester drives both clocks at 10 ns.
 
-The port budgets count from the mean clock arrival at the block's port registers, which in run L
-is 383 ps at SS, 296 ps at TT and 247 ps at FF (run K, release 1.2: 393, 301 and 249 ps), with every
-port register within 15.2 ps of that mean at SS (sign-off's limit 47 ps). The chip's tree must
+The port budgets count from the mean clock arrival at the block's port registers, which in run M
+is 389 ps at SS, 298 ps at TT and 247 ps at FF (run L, release 1.3: 383, 296 and 247 ps), with every
+port register within 21.6 ps of that mean at SS (sign-off's limit 47 ps). The chip's tree must
 clock the neighbors' port registers near that arrival. The models carry the block's insertion
-delay (``min_clock_tree_path`` and ``max_clock_tree_path``). For ``core_clk`` in run L it is 347 to
-400 ps at SS and 222 to 264 ps at FF (release 1.2's models: 338 to 418 ps and 219 to 263 ps), and
-for ``cfg_clk`` 97 to 105 ps at SS and 65 to 70 ps at FF. At TT, for which no model is handed
-off, a model written the same way from run L's final database (scripts/views_timing.tcl with the
-TT libraries) gives 270 to 309 ps for ``core_clk`` and 76 to 82 ps for ``cfg_clk``. Because the
-port registers sit that far down the tree, the models show negative setup and large hold figures
-on the inputs against the clock pin (``pil_valid`` at SS: -224 ps setup, 295 ps hold).
+delay (``min_clock_tree_path`` and ``max_clock_tree_path``). For ``core_clk`` in run M it is 344 to
+421 ps at SS and 219 to 265 ps at FF (release 1.3's models: 347 to 400 ps and 222 to 264 ps), and
+for ``cfg_clk`` 85 to 106 ps at SS and 57 to 71 ps at FF (release 1.3: 97 to 105 ps and 65 to
+70 ps). At TT, for which no model is handed off, a model written the same way from run M's final
+database (scripts/views_timing.tcl with the TT libraries) gives 268 to 320 ps for ``core_clk`` and
+67 to 84 ps for ``cfg_clk``. Because the port registers sit that far down the tree, the models show
+negative setup and large hold figures on the inputs against the clock pin (``pil_valid`` at SS,
+falling: -125 ps setup, 267 ps hold; release 1.3: -224 ps, 295 ps).
 
 Resets
 ------
@@ -217,7 +218,7 @@ depth-first walk of each clock tree, so that a chain runs through the flip-flops
 and then its siblings. Each chain's flip-flops, in shift order, with the polarity of each one's value
 against the ``scan_in`` bit and of the ``scan_out`` bit against that value, are in the scan view
 views/sylph_ce_scan.txt. Its header gives the format. The order follows each release's clock
-tree, so patterns and a scan set-up made from release 1.2's view load wrong values in release 1.3,
+tree, so patterns and a scan set-up made from release 1.3's view load wrong values in release 1.4,
 and must be made again from this view. The longest chain takes 396 shift cycles.
 
 The shift protocol is as follows:
@@ -229,9 +230,9 @@ The shift protocol is as follows:
   at 0.
 
 While ``scan_en`` is low, ``scan_in`` is ignored and ``scan_out`` is held low. A shift of every
-chain on the final netlist passes (24 of 24 in run L), with every flip-flop's state checked against
-the scan view. No capture mode is constrained, and no test patterns exist. In run L shift mode
-meets hold at every corner (+23.2 ps at SS, +11.4 ps at TT, +7.8 ps at FF), and every port, the scan
+chain on the final netlist passes (24 of 24 in run M), with every flip-flop's state checked against
+the scan view. No capture mode is constrained, and no test patterns exist. In run M shift mode
+meets hold at every corner (+25.1 ps at SS, +16.6 ps at TT, +10.0 ps at FF), and every port, the scan
 ports among them, has its buffer.
 
 Supplies and bumps
@@ -274,10 +275,10 @@ The block's limit is 2.5% per rail at full load. It is the block's share of the 
 measured from the bump feed points to the cells. The chip's drop from its supply to the feed points
 adds to it, so the chip must keep that part within its total budget less 2.5%.
 
-In run L the worst drop at full load is 1.51% (10.6 mV) on VSS and 1.37% (9.6 mV) on VDD, both
-in the SRAM row; elsewhere VDD reads 1.05% on the pilot side, 0.82% in the lanes and 0.93% at the
-east end (scripts/ir_regions.py on the sign-off's drop analysis, runs/20-run-l.rst). Run K read
-1.43% on VSS and 1.31% on VDD. Run J read 3.08% on VDD, at the end of the first row above a
+In run M the worst drop at full load is 1.38% (9.7 mV) on VSS and 1.18% (8.3 mV) on VDD, both
+in the SRAM row; elsewhere VDD reads 0.75% on the pilot side, 0.82% in the lanes and 0.83% at the
+east end (scripts/ir_regions.py on the sign-off's drop analysis, run record Run M: the rest of a
+burst). Run L read 1.51% on VSS and 1.37% on VDD. Run J read 3.08% on VDD, at the end of the first row above a
 coefficient bank, whose rail the grid then fed only at its other end. Fifth load and idle were not
 analysed for drop. These are estimates, because the analysis adds 3.0 mW for each 256x128 SRAM and
 1.8 mW for each 256x64 SRAM.
@@ -285,7 +286,7 @@ analysed for drop. These are estimates, because the analysis adds 3.0 mW for eac
 Power
 -----
 
-Power at TT from the testbench's three workloads on the run L database (sign-off's power runs of
+Power at TT from the testbench's three workloads on the run M database (sign-off's power runs of
 the closing ``make signoff``, read by scripts/power_ratios.py). Standard cells are sign-off's
 figures. Each SRAM is an estimate: the specification's figure (3.0 mW for each 256x128 and 1.8 mW
 for each 256x64 SRAM, given for IR at full load) scaled by its access rate in the workload over
@@ -302,20 +303,20 @@ activity on the final netlist.
      - Standard cells (mW)
      - Sign-off's total (mW, reported only)
    * - Full load
-     - 41.60
+     - 41.32
      - 17.40
-     - 24.20 (run K 25.07)
-     - 50.34
+     - 23.92 (run L 24.20)
+     - 50.03
    * - Fifth load
-     - 10.80
+     - 10.74
      - 4.10
-     - 6.70 (run K 7.21)
-     - 26.84
+     - 6.64 (run L 6.70)
+     - 26.78
    * - Idle
-     - 1.32
+     - 1.34
      - 0.00
-     - 1.32 (run K 1.74)
-     - 19.62
+     - 1.34 (run L 1.32)
+     - 19.64
 
 Each SRAM's clock stands behind its own gate, opened by its access. At full load the three
 coefficient SRAMs are accessed in 85% of core_clk cycles and the four pilot stores in 2 to 6%; at
@@ -379,7 +380,7 @@ Revision 2
 ----------
 
 Revision 2 (doc/plan.rst, Groups and selection) adds the fixed-candidate mode and reads ID
-0x5943_0002. It exists as patches over this RTL (eco/), with the same repairs as release 1.3, and
+0x5943_0002. It exists as patches over this RTL (eco/), with the same repairs as release 1.4, and
 its bench passes. It is not released and has no layout of this release: it was built as a
 functional ECO on release 1.2's routed layout, whose routing and DRC checks failed on
 corner-to-corner spacing (runs/19-eco-rev2.rst), and its views under views/eco belong to that

@@ -8,7 +8,7 @@ port and register, and the outcome wherever two requests can meet on one address
 The arithmetic and the schedule are in the plan (doc/plan.rst), the multiplier in
 doc/multiplier.rst.
 
-The note covers revisions 1 (release 1.3) and 2 of the block. Revision 2 differs only in the
+The note covers revisions 1 (release 1.4) and 2 of the block. Revision 2 differs only in the
 ``ID`` value and in two fields of ``ACTIVE`` that fix the winning candidate (section Registers).
 Every port is the same in both.
 

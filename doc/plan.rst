@@ -10,10 +10,10 @@ sends them east. The block is closed flat on ASAP7 at 1.0625 GHz with four 256x1
 256x64 SRAM macros. Ports, registers and the handshake rules are in doc/interface.rst, the
 multiplier in doc/multiplier.rst, and the results of the design review in doc/design_review.rst.
 
-Release 1.3 is revision 1 of the block. Revision 2 adds a fixed-candidate mode, in which firmware
+Release 1.4 is revision 1 of the block. Revision 2 adds a fixed-candidate mode, in which firmware
 pins the filter choice for lab bring-up and conformance testing (section Groups and selection), and
 reads a new value from the ``ID`` register. It is kept as patches over revision 1's RTL with a
-sign-off configuration of its own, and has no layout of release 1.3. The rest of this plan holds
+sign-off configuration of its own, and has no layout of release 1.4. The rest of this plan holds
 for both revisions.
 
 .. include:: multiplier.rst

@@ -209,3 +209,13 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 0 (router and deck)
      - 8,752
      - 20-run-l.rst
+   * - Run M, release 1.4
+     - 0eb7f09 (built), 9fd1759 (first sign-off), d8f1958 (signed off), 30c046c (released)
+     - GDS after the routed repair stage; first sign-off FAIL on faults only (one review-fault patch no longer applied); with its context renewed, sign-off PASS at d8f1958
+     - +10.5 (sign-off, func SS)
+     - 0
+     - +10.0 (func and shift FF)
+     - 0
+     - 0 (router and deck)
+     - 8,659
+     - 21-run-m.rst
