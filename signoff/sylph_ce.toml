@@ -153,3 +153,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/first_group_sixteen.patch"
 fails = "bench"
+
+# A register fault that sign-off's mutant draw does not hold: a clear of STATUS.perr by write data
+# alone. The repairs run reads STATUS after writes of all ones to other registers.
+[[fault]]
+patch = "tests/faults/status_clear_any_write.patch"
+fails = "bench"

@@ -850,11 +850,32 @@ def burst_rest_part(run, mark):
     return mark + 2
 
 
+def status_clear_part(run):
+    """A sticky STATUS bit clears only on a STATUS write with that bit set. Writes of those bits to
+    other registers, and a STATUS write of the other bits, leave both set. Needs both bits set and
+    the engine drained."""
+    both = STATUS_PERR | STATUS_DROP
+    run.read(REG_STATUS, both, "sticky bits against writes elsewhere")
+    run.write(REG_COEF_DATA, 0xFFFF_FFFF)
+    run.read(REG_STATUS, both)
+    run.write(REG_PERR_COUNT, 0xFFFF_FFFF)
+    run.read(REG_STATUS, both)
+    run.write(0x20, 0xFFFF_FFFF)
+    run.read(REG_STATUS, both)
+    run.write(REG_STATUS, 0xFFFF_FFFF & ~both)
+    run.read(REG_STATUS, both)
+    run.write(REG_STATUS, STATUS_PERR, "each bit clears alone")
+    run.read(REG_STATUS, STATUS_DROP)
+    run.write(REG_STATUS, STATUS_DROP)
+    run.read(REG_STATUS, 0)
+
+
 def run_repairs():
     run = Run("repairs")
     mark = coef_repeat_part(run, 1)
     mark = alloc_burst_part(run, mark)
     burst_rest_part(run, mark)
+    status_clear_part(run)
     return run
 
 
