@@ -210,7 +210,7 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 8,752
      - 20-run-l.rst
    * - Run M, release 1.4
-     - 0eb7f09 (built), 9fd1759 (first sign-off), d8f1958 (signed off), 30c046c (released)
+     - 0eb7f09 (built), 9fd1759 (first sign-off), d8f1958 (signed off), 30c046c (released), 50f1fa4 (built again, signed off and released again with the STATUS test)
      - GDS after the routed repair stage; first sign-off FAIL on faults only (one review-fault patch no longer applied); with its context renewed, sign-off PASS at d8f1958
      - +10.5 (sign-off, func SS)
      - 0
@@ -218,4 +218,4 @@ runs/signoff.csv holds the main figures of the last whole sign-off run, written 
      - 0
      - 0 (router and deck)
      - 8,659
-     - 21-run-m.rst
+     - 21-run-m.rst, 22-status-test.rst

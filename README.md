@@ -22,12 +22,15 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst), the revie
 
 ## Status
 
-Release 1.4 is the current release: the database of run M, signed off from commit d8f1958 and
-released from commit 30c046c. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of d8f1958
-beside the lock read **SIGNOFF PASS** (30 checks pass, the lock among them) with signoff/pending
-empty, its idle and fifth-load power runs pass, and all ten own checks pass. The release run
-(`signoff run signoff/sylph_ce.toml --release`) on a clean checkout of 30c046c read **SIGNOFF
-PASS** (31 checks pass, runs/signoff.csv's figures among them) (runs/21-run-m.rst).
+Release 1.4 is the current release: the database of run M. It was signed off again at commit
+50f1fa4, which adds a test of `STATUS`'s sticky bits to the bench and its fault to sign-off's
+faults, on run M built again from an empty build/ (runs/22-status-test.rst). `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 50f1fa4 beside the lock read **SIGNOFF PASS** (30
+checks pass, the lock among them) with signoff/pending empty, its idle and fifth-load power runs
+pass, and all ten own checks pass. The release run (`signoff run signoff/sylph_ce.toml --release`)
+on the same clean checkout read **SIGNOFF PASS** (31 checks pass, runs/signoff.csv's
+figures among them). Release 1.4 was first signed off at commit d8f1958 and released at commit
+30c046c (runs/21-run-m.rst); the layout, the views and the recorded figures are the same.
 
 What changed for the chip against release 1.3 (run L): the pilot receiver drops the rest of every
 burst that runs on past its receiver's close and takes a pilot of another port or symbol as the
@@ -69,7 +72,7 @@ behind its own gate and the core reset registered beside its pin, from run F's r
 | Cycles per RB x lanes | at most 288 | 36.0 x 8 = 288 | bench `full_load`, run M |
 | First-estimate latency | at most 3,072/8 + 48 = 432 cycles | 407 worst over every symbol of every run | bench, run M |
 | Bench, mutants, coverage | sign-off bars | pass: 12 runs, mutants 29 of 30 and 18 of 20 (three survivors, listed in runs/21-run-m.rst), lines 100%, branches 99.4% | run M |
-| Review faults | each caught | 14 of 14 | run M |
+| Faults | each caught | 15 of 15: the 14 review findings' faults and one register fault (runs/22-status-test.rst) | run M, sign-off at 50f1fa4 |
 | Bench on both netlists (gatesim) | sign-off | pass, 24 of 24 | run M |
 | Setup slack, func | at least 0 | +10.5 ps SS, +254.8 ps TT, +336.3 ps FF (run L +13.4, +263.9, +331.7 ps) | run M |
 | Hold slack, func and shift | at least 0 | func and shift alike +25.1 ps SS, +16.6 ps TT, +10.0 ps FF (run L worst +7.8 ps, shift FF) | run M |
@@ -98,7 +101,9 @@ behind its own gate and the core reset registered beside its pin, from run F's r
 Run M is the database built by the flow of commit 0eb7f09 from synthesis on, finished by the routed
 repair stage, and checked from a clean checkout of d8f1958 with `make signoff
 SIGNOFF_ARGS=--record`; the release run followed on a clean checkout of 30c046c, which adds the
-figures that run wrote to runs/signoff.csv. Its record is runs/21-run-m.rst. runs/signoff.csv also
+figures that run wrote to runs/signoff.csv. Its record is runs/21-run-m.rst. Built again from
+commit 50f1fa4 and signed off there, it gave the same views and recorded figures, and the table's
+sign-off rows hold at that commit too (runs/22-status-test.rst). runs/signoff.csv also
 keeps the figures of revision 2's ECO sign-off (rows sylph_ce_eco, runs/19-eco-rev2.rst). Figures
 that rest on the SRAMs' typical-only views or on their specification figures (their power, the drop
 and the timing around them) are estimates.
@@ -125,7 +130,7 @@ Verilog and Python 3 with numpy and pytest. Only a SIGNOFF PASS from `signoff` c
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | scripts/ | the project's own checks (floorplan and scan rules, scan shift, shares, power ratios, drop by region), hand-off views, layout picture |
 | views/ | the committed hand-off views: LEF abstract, the SS and FF Liberty models and the scan chain order; views/eco/ holds the models and scan chain order of revision 2's ECO on release 1.2, not for tape-out |
-| tests/faults/ | patches that bring back the review findings' faults |
+| tests/faults/ | patches that bring back the review findings' faults, and one register fault |
 | runs/ | run table, run records and the layout picture |
 
 ## Build
